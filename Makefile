@@ -68,7 +68,7 @@ $(PARTITION_STAMPS)/place.hash: $(PARTITION_STAMPS)/floorplan.hash FORCE
 	  flow/partition/supplies.tcl flow/partition/scan_chains.tcl)
 
 $(PARTITION_STAMPS)/cts.hash: $(PARTITION_STAMPS)/place.hash FORCE
-	$(call content_hash,$< flow/partition/cts.mk flow/partition/clock_prep.tcl \
+	$(call content_hash,$< flow/partition/cts.mk flow/partition/clock_prep.tcl flow/partition/clock_gate_clones.tcl \
 	  flow/partition/post_cts.tcl flow/partition/scan_reorder.tcl)
 
 # Stages

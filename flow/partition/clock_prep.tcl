@@ -19,6 +19,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock prep: $swapped_gates clock gates swapped to ICGx2_ASAP7_75t_SL"
 
+source [file join [file dirname [info script]] clock_gate_clones.tcl]
+
 # The tree builder puts the memories on a macro tree of their own, which
 # came out far earlier than the flops. Their clock pins leave the clock net
 # here and join the register tree once it is built (post_cts.tcl).

@@ -1,0 +1,133 @@
+# Clock gate clones of join_partition
+#
+# Each RTL clock gate serves one queue or result entry, whose 130 to 150
+# registers the placer spreads over up to 100 um, since they sit where their
+# data is used. One gate for all of them made the tree builder run an H-tree
+# over the block behind each gate, which clocked those registers up to 150 ps
+# after the free ones and broke the clock slew limit on its long leaves. Here
+# each gate's registers are split into clusters by location, and each
+# cluster gets a copy of the gate at its centre, on the same clock, enable
+# and test enable. The tree then reaches the copies as it reaches a leaf.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_cluster_size 20
+set gate_iterations 12
+
+proc gate_sinks {net gate} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $gate || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+
+# Plain k-means on register locations, seeded along the longer side
+proc gate_clusters {sinks count iterations} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        set pick [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
+        lappend centres [lrange $pick 1 2]
+    }
+    for {set pass 0} {$pass < $iterations} {incr pass} {
+        set members [lrepeat $count {}]
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach centre $centres {
+                set gap [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$best_distance < 0 || $gap < $best_distance} {
+                    set best $index
+                    set best_distance $gap
+                }
+                incr index
+            }
+            lset members $best [concat [lindex $members $best] [list $sink]]
+        }
+        set centres {}
+        foreach group $members {
+            if {[llength $group] == 0} {
+                lappend centres {0 0}
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+    }
+    set result {}
+    foreach group $members centre $centres {
+        if {[llength $group] > 0} {
+            lappend result [list $centre $group]
+        }
+    }
+    return $result
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+if {[llength $gates] == 0} {
+    error "clock gate clones: no clock gates found"
+}
+
+set clone_count 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [gate_sinks $gated_net $gate]
+    set count [expr {int(ceil([llength $sinks] / double($gate_cluster_size)))}]
+    if {$count < 2} {
+        continue
+    }
+    set clusters [gate_clusters $sinks $count $gate_iterations]
+
+    # The first cluster stays on the RTL's gate, which moves to its centre.
+    set first 1
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster centre group
+        lassign $centre x y
+        if {$first} {
+            $gate setLocation $x $y
+            set first 0
+            continue
+        }
+        incr index
+        set name "[$gate getName]_clone_$index"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clone_count
+    }
+}
+puts "clock gate clones: $clone_count copies of [llength $gates] clock gates, at most about $gate_cluster_size registers each"
+global_connect
+detailed_placement
