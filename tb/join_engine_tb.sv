@@ -1110,7 +1110,11 @@ module join_engine_tb;
     presetn = 1'b1;
   endtask
 
+  // The design's own assertions hold only from the first reset on. From an arbitrary start state a partition's
+  // clock can run before the station's reset flops have reset it, so they are held off until rst_n has put the
+  // engine in its off state, with every partition clock stopped and every partition reset asserted.
   task automatic start_up();
+    $assertoff(0, dut);
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (20) @(posedge clk);
@@ -1119,6 +1123,7 @@ module join_engine_tb;
     @(negedge clk);
     rst_n = 1'b1;
     resets_seen = 1'b1;
+    $asserton(0, dut);
     repeat (4) @(negedge clk);
     checks_on = 1'b1;
   endtask
