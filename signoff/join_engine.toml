@@ -32,15 +32,8 @@ modes = ["func", "off"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Outside shift scan_in takes the input stream's budget and scan_out none, since only their wires are bounded
-# (set_max_delay)
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "off"]
-input_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
+# Outside shift only the scan ports' wires are bounded (set_max_delay). scan_in has no budget and counts from the
+# clk edge at the port like the inputs above, and scan_out has a zero output delay.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "off"]

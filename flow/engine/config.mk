@@ -26,6 +26,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+# Equal register copies are kept apart (keep_registers.tcl).
+export SYNTH_CANONICALIZE_TCL = $(ENGINE_ROOT)/flow/engine/keep_registers.tcl
 
 # Floorplan
 #
@@ -59,6 +61,10 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Placement
 export PLACE_DENSITY = 0.55
+# The station's lane drivers and the long scan wires came out of detailed routing up to 470 ps against the
+# library's 320 ps, so repair leaves a fifth of the limit spare.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_ROOT)/flow/engine/scan_chains.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2

@@ -31,7 +31,8 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(ENGINE_DONT_USE)" \
 	NUM_CORES=$(ENGINE_CORES)
 
-ENGINE_NETLIST_INPUTS = $(ENGINE_RTL) flow/engine/config.mk $(ENGINE_PARTITION_SLOW)
+ENGINE_NETLIST_INPUTS = $(ENGINE_RTL) flow/engine/config.mk flow/engine/keep_registers.tcl flow/engine/split_registers.v \
+	$(ENGINE_PARTITION_SLOW)
 ENGINE_SYNTH_INPUTS = $(ENGINE_STAMPS)/netlist flow/sdc/join_engine.sdc
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_STAMPS)/synth flow/engine/place_partitions.tcl flow/engine/power_grid.tcl \
 	flow/engine/scan_flops.tcl $(ENGINE_PARTITION_LEF)
@@ -93,7 +94,7 @@ $(ENGINE_STAMPS)/final: $(ENGINE_STAMPS)/final.inputs $(ENGINE_STAMPS)/route
 	cp $@.inputs $@
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-timing engine-image
-.PHONY: engine-early engine-clean engine-force engine-congestion
+.PHONY: engine-early engine-clean engine-force engine-congestion engine-bump-sources
 engine-synth: $(ENGINE_STAMPS)/synth
 engine-floorplan: $(ENGINE_STAMPS)/floorplan
 engine-place: $(ENGINE_STAMPS)/place
@@ -109,6 +110,13 @@ engine-congestion: $(ENGINE_STAMPS)/cts
 # Slow-corner timing and cell counts of the placed top
 engine-timing: $(ENGINE_STAMPS)/place
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# Bump feed points for signoff/join_engine.toml's [power] sources, printed as TOML from the floorplan
+engine-bump-sources: $(ENGINE_STAMPS)/floorplan
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/print_bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  CHECK_ODB=$(CURDIR)/$(ENGINE_RESULTS)/2_floorplan.odb BUMP_SCRIPT=$(CURDIR)/flow/engine/bump_sources.tcl \
+	  BUMP_SOURCES=$(CURDIR)/$(ENGINE_BUILD)/bump_sources.toml
+	test -s $(ENGINE_BUILD)/bump_sources.toml
 
 # Picture of the placed top
 # save_image only warns when it cannot write, so the target checks for the file itself.

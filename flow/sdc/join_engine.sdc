@@ -92,6 +92,9 @@ if {$mode eq "off"} {
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The library's slew limit, also at the partitions' input pins, whose views carry none. Without it the repair left
+# 600 um scan wires to the far partitions on one buffer, with 1.95 ns of slew at the pin.
+set_max_transition 320 [current_design]
 
 # Derates
 set_timing_derate -early 0.95
@@ -146,13 +149,12 @@ if {$flow} {
   set_input_delay {*}$scan_arrival 0 [get_ports scan_mode]
 }
 if {!$shift && !$flow} {
-  # Outside shift the scan ports count from the mean clk arrival, as the streams do, and scan_in takes the input
-  # stream's budget.
-  set_input_delay {*}$engine_arrival -max 450 [get_ports scan_in*]
-  set_input_delay {*}$engine_arrival -min 0 [get_ports scan_in*]
-  set_output_delay {*}$engine_arrival 0 [get_ports scan_out*]
-  # Outside shift, scan_in reaches only shift-data pins that scan_en keeps deselected. Its wires keep a bound.
+  # Outside shift scan_in reaches only shift-data pins that scan_en keeps deselected, so it counts from the clk
+  # edge at the port, as the asynchronous inputs do, and its wires keep a bound. Counted from the registers' mean
+  # clk arrival (about 700 ps), as the streams are, that bound could not be met by any wire.
+  set_input_delay -clock $engine_clock 0 [get_ports scan_in*]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_output_delay {*}$engine_arrival 0 [get_ports scan_out*]
   # Outside shift nothing samples scan_out, so its wires keep a bound instead of a clk budget.
   set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 }

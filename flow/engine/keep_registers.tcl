@@ -1,0 +1,13 @@
+# Register copies stay apart
+#
+# Some spine registers are loaded with equal values: the 16 tkeep bits of a
+# result record and the marker bits of a merge buffer's two entries.
+# Synthesis kept one flop for each such group, and a netlist started from an
+# arbitrary state then no longer matched the RTL register for register.
+# These registers are split into one kept flop a bit, so that no later pass
+# merges a bit with an equal neighbour. Their wires are kept too, so that
+# each flop is still named after its register.
+yosys proc
+yosys select -set copies w:*m_axis_tkeep w:*head_data w:*second_data %u %u %ci:+\$dff\[Q\] t:\$dff %i
+yosys setattr -set keep 1 @copies %co:+\[Q\] w:* %i
+yosys techmap -map [file join [file dirname [info script]] split_registers.v] @copies
