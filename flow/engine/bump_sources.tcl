@@ -1,8 +1,9 @@
 # Bump feed points for sign-off's [power] sources, printed as TOML from a database with the grid in it
 #
-# The bumps sit on a 50 um grid centred on the die and on the spine's centre line. The spine row carries VDD and
-# the rows 50 and 100 um either side carry VDD_JN, with VSS on every other bump in a checkerboard. A 16 um pad
-# lands on each M9 strap of its net under it, and each such strap gets three feed points across the pad.
+# The bumps sit on a 50 um grid centred on the die and on the spine's centre line, in seven rows. The spine row
+# carries VDD and the rows 50, 100 and 150 um either side carry VDD_JN, with VSS on every other bump in a
+# checkerboard. A 16 um pad lands on each M9 strap of its net under it, and each such strap gets a feed point every
+# 2 um along the pad.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,7 +43,7 @@ foreach net {VDD VDD_JN VSS} {
 foreach net {VDD VDD_JN VSS} {
   set points($net) {}
 }
-for {set row -2} {$row <= 2} {incr row} {
+for {set row -3} {$row <= 3} {incr row} {
   set y [expr {$centre_y + $row * $bump_pitch}]
   for {set column -$half_columns} {$column <= $half_columns} {incr column} {
     set x [expr {$centre_x + $column * $bump_pitch}]
@@ -57,7 +58,7 @@ for {set row -2} {$row <= 2} {incr row} {
     foreach strap $straps($net) {
       lassign $strap strap_x strap_bottom strap_top
       if {abs($strap_x - $x) > $pad / 2.0 || $y < $strap_bottom || $y > $strap_top} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
         lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
       }
       incr landed
