@@ -134,9 +134,9 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
 	  RUN_LOG_NAME_STEM=timing CHECK_ODB=$(abspath $<)
 
-# Closure ECO on the routed partition, in three rounds, each followed by the
-# flow's final report. Each round repairs against the extraction of the one
-# before, whose new clock buffers and rerouted nets it could only estimate.
+# Closure ECO on the routed partition, in two rounds, each followed by the
+# flow's final report. The second repairs against the extraction of the
+# first, whose new clock buffers and rerouted nets it could only estimate.
 # Everything after the partition reads the last round's folder.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
@@ -157,8 +157,7 @@ $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk fl
 	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports do-6_report
 endef
 $(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO)_1,full))
-$(eval $(call partition_eco_round,2,$(PARTITION_ECO)_1,$(PARTITION_ECO)_2,full))
-$(eval $(call partition_eco_round,3,$(PARTITION_ECO)_2,$(PARTITION_ECO),last))
+$(eval $(call partition_eco_round,2,$(PARTITION_ECO)_1,$(PARTITION_ECO),last))
 
 $(PARTITION_ECO)/6_final.gds: $(PARTITION_ECO)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO) LOG_DIR=$(PARTITION_ECO)/logs REPORTS_DIR=$(PARTITION_ECO)/reports do-gds
