@@ -143,6 +143,7 @@ check_placement -verbose
 # Wires of every net on a cell that is new, resized or moved
 set touched [dict create]
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -153,6 +154,38 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    lappend changed_insts $inst
+}
+
+# The router finds new pin access points for the cells beside a changed one,
+# and stopped with DRT-1231 on a neighbour's pin whose old wire still ended
+# where no access point was left (a scan enable pin, in p15's first round).
+# So the nets of every cell that shares a row with a changed cell and comes
+# within a micron of it are routed again as well.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+set neighbours 0
+set rerouted [dict create]
+foreach inst $changed_insts {
+    dict set rerouted $inst 1
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_min x_max other
+        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach || [dict exists $rerouted $other]} {
+            continue
+        }
+        dict set rerouted $other 1
+        incr neighbours
+    }
+}
+foreach inst [dict keys $rerouted] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -166,7 +199,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $changed cells new, resized or moved; wires removed from [dict size $touched] nets"
+puts "eco: $changed cells new, resized or moved, $neighbours beside them; wires removed from [dict size $touched] nets"
 
 global_route -end_incremental
 report_state "after repair, on placement estimates for the touched nets"
