@@ -134,15 +134,20 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
 	  RUN_LOG_NAME_STEM=timing CHECK_ODB=$(abspath $<)
 
-# Closure ECO on the routed partition, in two rounds, each followed by the
-# flow's final report. The second repairs against the extraction of the
-# first, whose new clock buffers and rerouted nets it could only estimate.
-# Everything after the partition reads the last round's folder.
+# Closure ECO on the routed partition, kept out of the hand-off: one round
+# of flow/scripts/eco.tcl (leaf split, slew, setup, hold), followed by the
+# flow's final report, in its own folder. On p15 its detailed routing
+# stopped twice with DRT-1231 (runs/join_partition_gate_copies.rst), so the
+# views, the sign-off and the own checks read the routed partition itself.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
+PARTITION_FINAL := $(PARTITION_RESULTS)
+
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
+	test -s $@
 
 # Round $(1) reads the final database in $(2) and writes to $(3). A full round splits leaf clock nets and repairs
-# slew, setup and hold; the last one only swaps cells for setup and buffers hold paths.
+# slew, setup and hold; a last one only swaps cells for setup and buffers hold paths.
 define partition_eco_round
 $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk flow/partition/route_layers.tcl
 	rm -rf $(3)
@@ -156,8 +161,7 @@ $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk fl
 	test -s $(3)/6_1_fill.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports do-6_report
 endef
-$(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO)_1,full))
-$(eval $(call partition_eco_round,2,$(PARTITION_ECO)_1,$(PARTITION_ECO),last))
+$(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO),full))
 
 $(PARTITION_ECO)/6_final.gds: $(PARTITION_ECO)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO) LOG_DIR=$(PARTITION_ECO)/logs REPORTS_DIR=$(PARTITION_ECO)/reports do-gds
@@ -169,14 +173,14 @@ partition-eco: $(PARTITION_ECO)/6_final.gds
 # Views of the routed partition for the top, each corner in a session of its own
 PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views
 
-$(PARTITION_VIEWS_DIR)/join_partition.lef $(PARTITION_VIEWS_DIR)/clock_latency_ps: $(PARTITION_ECO)/6_final.gds flow/partition/views.tcl $(PARTITION_SDC)
+$(PARTITION_VIEWS_DIR)/join_partition.lef $(PARTITION_VIEWS_DIR)/clock_latency_ps: $(PARTITION_FINAL)/6_final.gds flow/partition/views.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_VIEWS_DIR)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_ODB=$(PARTITION_ECO)/6_final.odb VIEW_SPEF=$(PARTITION_ECO)/6_final.spef \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(PARTITION_FINAL)/6_final.odb VIEW_SPEF=$(PARTITION_FINAL)/6_final.spef \
 	    VIEW_SDC=$(abspath $(PARTITION_SDC)) VIEW_DIR=$(PARTITION_VIEWS_DIR) \
 	    openroad -exit -no_init -threads 4 flow/partition/views.tcl > $(PARTITION_VIEWS_DIR)/$$corner.log 2>&1; \
 	done
-	cp $(PARTITION_ECO)/6_final.gds $(PARTITION_VIEWS_DIR)/join_partition.gds
+	cp $(PARTITION_FINAL)/6_final.gds $(PARTITION_VIEWS_DIR)/join_partition.gds
 
 # Views of the placed partition, for the top's synthesis in CI before the
 # partition is routed. The clock-tree arcs of the untreed partition are
@@ -214,9 +218,9 @@ partition-image: $(PARTITION_RESULTS)/3_place.odb
 ROUTED_IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 1 flow/scripts/routed_image.tcl
 
 .PHONY: partition-routed-image engine-routed-image
-partition-routed-image: $(PARTITION_ECO)/6_final.gds
+partition-routed-image: $(PARTITION_FINAL)/6_final.gds
 	rm -f $(PARTITION_BUILD)/routed.png
-	IMAGE_ODB=$(PARTITION_ECO)/6_final.odb IMAGE_OUT=$(PARTITION_BUILD)/routed.png $(ROUTED_IMAGE)
+	IMAGE_ODB=$(PARTITION_FINAL)/6_final.odb IMAGE_OUT=$(PARTITION_BUILD)/routed.png $(ROUTED_IMAGE)
 	test -s $(PARTITION_BUILD)/routed.png
 
 engine-routed-image: $(ENGINE_STAMPS)/final
@@ -290,17 +294,17 @@ clean-partition:
 ENGINE_FINAL_NETLIST := $(ENGINE_RESULTS)/6_final.v
 
 .PHONY: signoff partition-signoff engine-signoff own-signoff-checks
-partition-signoff: $(PARTITION_ECO)/6_final.gds
+partition-signoff: $(PARTITION_FINAL)/6_final.gds
 	signoff run signoff/$(PARTITION).toml -j 8 --record --out $(BUILD)/signoff/$(PARTITION)
 
 engine-signoff: $(ENGINE_STAMPS)/final
 	signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
 	  --out $(BUILD)/signoff/join_engine
 
-own-signoff-checks: $(PARTITION_ECO)/6_final.gds $(ENGINE_STAMPS)/final
+own-signoff-checks: $(PARTITION_FINAL)/6_final.gds $(ENGINE_STAMPS)/final
 	$(MAKE) --no-print-directory -k layout-checks CHECK_STAGE=final
 	$(MAKE) --no-print-directory -k scan-shift-partition scan-shift-engine four-state
 	$(MAKE) --no-print-directory power-off-sim POWER_OFF_ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) \
-	  POWER_OFF_PARTITION_NETLIST=$(PARTITION_ECO)/6_final.v
+	  POWER_OFF_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v
 
 signoff: partition-signoff engine-signoff own-signoff-checks

@@ -6,14 +6,14 @@ CHECK_THREADS ?= 2
 FLOW_HOME     ?= /opt/orfs/flow
 
 CHECK_PARTITION_RESULTS ?= build/join_partition/results
-CHECK_PARTITION_ECO     ?= build/join_partition/eco
+CHECK_PARTITION_FINAL   ?= build/join_partition/results
 CHECK_ENGINE_RESULTS    ?= build/join_engine/results/asap7/join_engine/base
 
 # Placed databases with estimated parasitics, or routed ones with their SPEF
 ifeq ($(CHECK_STAGE),final)
-CHECK_PARTITION_ODB  ?= $(CHECK_PARTITION_ECO)/6_final.odb
+CHECK_PARTITION_ODB  ?= $(CHECK_PARTITION_FINAL)/6_final.odb
 CHECK_ENGINE_ODB     ?= $(CHECK_ENGINE_RESULTS)/6_final.odb
-CHECK_PARTITION_SPEF ?= $(CHECK_PARTITION_ECO)/6_final.spef
+CHECK_PARTITION_SPEF ?= $(CHECK_PARTITION_FINAL)/6_final.spef
 CHECK_ENGINE_SPEF    ?= $(CHECK_ENGINE_RESULTS)/6_final.spef
 CHECK_CLOCKS         ?= propagated
 else ifeq ($(CHECK_STAGE),place)

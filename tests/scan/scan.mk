@@ -9,8 +9,8 @@ YOSYS      ?= yosys
 VERILATOR  ?= verilator
 
 # Netlists and chain files from the flow
-SCAN_PARTITION_NETLIST ?= build/join_partition/eco/6_final.v
-SCAN_PARTITION_CHAINS  ?= build/join_partition/eco/scan_chains.txt
+SCAN_PARTITION_NETLIST ?= build/join_partition/results/6_final.v
+SCAN_PARTITION_CHAINS  ?= build/join_partition/results/scan_chains.txt
 SCAN_ENGINE_NETLIST    ?= build/join_engine/results/asap7/join_engine/base/6_final.v
 SCAN_ENGINE_CHAINS     ?= build/join_engine/results/asap7/join_engine/base/scan_chains.txt
 
