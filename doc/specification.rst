@@ -118,12 +118,18 @@ The test clock mux sits at the southwest corner. A trunk of placed buffers runs 
 
 Every ``clk`` flop has one latency target of about 550 ps: 370 ps from the pin to a partition clock pin and 180 ps inside the partition. The spine's leaf trees are built deeper by the same 180 ps, because the tree builder sees a partition clock pin and not the tree behind it. The 100 ps skew limit across all ``clk`` flops is shared as 40 ps inside a partition, 20 ps among the partition clock pins, 40 ps among spine leaves, and at most 20 ps between the spine's and the partitions' mean arrival.
 
-As built, the partition's own tree is deeper than planned. The tree builder keeps the partition's 37 clock gates on an early branch and pads the free register tree with delay buffers to meet the gated branches, and the mean late arrival at SS over its register clock pins is 204 ps with placement parasitics and 254 to 272 ps on the routed partition (runs p11 and p9). The top reaches the partition clock pins in about 370 ps through test muxes of SLVT cells and BUFx12f trunk stages 150 um apart, then delays each spine leaf group to the partitions' mean arrival. With the routed partition that target is about 700 ps, so the 600 ps insertion limit is missed by about 100 ps (``runs/join_engine_top.rst``). The memories' clock pins leave the tree while it is built and join the nearest leaf that reaches ``clk`` through buffers alone, so they are clocked with the flops around them. Every gated group in the partition, such as a probe-queue entry, gets an H-tree of its own over the whole block, because its registers are spread wherever their readers are. The global router keeps only branch nets on M4 and M5, so those trees' long leaf nets went on M2 and M3 and gave their far sinks up to 305 ps of slew. The partition's closure ECO (``flow/scripts/eco.tcl``) cuts such leaves into 15 um tiles with a buffer each, which cures the slew but leaves the gated registers clocked later than the rest. Measured flat over both levels, ``clk`` reaches its sinks between 607 and 813 ps (run e6 with p14).
+As built, the partition's own tree is deeper than planned. The tree builder keeps the partition's clock gates on an early branch and pads the free register tree with delay buffers to meet the gated branches, and the mean late arrival at SS over its register clock pins is 204 ps with placement parasitics and 254 to 272 ps on the routed partition (runs p11 and p9). The top reaches the partition clock pins in about 370 ps through test muxes of SLVT cells and BUFx12f trunk stages 150 um apart, then delays each spine leaf group to the partitions' mean arrival. With the routed partition that target is about 700 ps, so the 600 ps insertion limit is missed by about 100 ps (``runs/join_engine_top.rst``). The memories' clock pins leave the tree while it is built and join the nearest leaf that reaches ``clk`` through buffers alone, so they are clocked with the flops around them.
+
+Each of the partition's 33 RTL clock gates serves a queue or result entry of 128 to 152 registers, which the placer spreads over up to 100 um, wherever their readers are. Built as one gate, each gated group got an H-tree of its own over the whole block, and since the global router keeps only branch nets on M4 and M5, the long leaf nets of those trees went on M2 and M3 and gave their far sinks up to 305 ps of slew (run p11). So before the tree is built, each gate's registers are split by location into clusters of about 20, and every cluster gets a copy of the gate at its centre, on the same clock, enable and test enable (``flow/partition/clock_gate_clones.tcl``, 222 copies in all). The tree then reaches a gate copy as it reaches a leaf. The closure ECO (``flow/scripts/eco.tcl``) still cuts any leaf net longer than 30 um into 15 um tiles with a buffer each.
+
+Measured flat over both levels, ``clk`` reaches its sinks between 607 and 813 ps (run e6 with p14).
 
 Power grid and IR drop
 ----------------------
 
-Bumps sit on a 50 um grid: one ``VDD`` and ``VSS`` row along the spine's centre line, and four ``VDD_JN`` and ``VSS`` rows over the partitions, 50 and 100 um either side. M8 and M9 carry all three nets. Over each partition a macro grid of M7 to M9 straps joins its M6 pins to ``VDD_JN`` and ``VSS``. ``VSS`` is one net joined in metal across the die.
+Bumps sit on a 50 um grid in seven rows: one ``VDD`` and ``VSS`` row along the spine's centre line, and six ``VDD_JN`` and ``VSS`` rows over the partitions, 50, 100 and 150 um either side, with ``VSS`` on every other bump. Each 16 um pad feeds the M9 straps of its net under it. M8 and M9 carry all three nets in 2 um straps, 9 um apart for each net, so every pad lands on a strap of its own net. The spine's grid adds M5 straps every 5.4 um and M6 and M7 straps every 10.8 um. Over each partition a macro grid of 1.184 um M7 straps joins its M6 pins to ``VDD_JN`` and ``VSS``. ``VSS`` is one net joined in metal across the die.
+
+The first grid (run e6) had 1.6 um M8 and M9 straps 13 um apart, 0.12 um M5 straps every 10.8 um, 0.544 um M7 straps over the partitions and five bump rows, and dropped 3.27% on ``VDD``, 3.34% on ``VDD_JN`` and 3.62% on ``VSS``. The spine's worst drop was in its edge rows, which are full of clock buffers and were fed through up to 10 um of thin M5, and the partitions' in the mesh and the M7 straps. Re-gridded on e6's routed database with the same instance powers, the present grid gave 1.27%, 1.37% and 1.20%.
 
 The limit is a static drop of 3% at 1.25 times the sustained probe workload's power, which is 2.4% at the workload's power, since a static drop scales with current. It is shared as 0.8% inside a partition and 1.6% at the top, and the two are added for ``VDD_JN`` at each partition. Memory power is estimated at 2.0 mW per store macro and 1.5 mW per directory macro.
 

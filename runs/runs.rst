@@ -226,3 +226,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 router markers, DRC and LVS pass
      - 28,850 placed, 56.2% utilisation
      - ``join_partition_eco.rst``
+   * - p15
+     - ``join_partition``, one clock gate copy for each cluster of about 20 gated registers, no ECO
+     - GDS, sign-off
+     - -48.1
+     - -424
+     - +3.8 at FF
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 28,684 nets, 73,802 instances with fill
+     - ``join_partition_gate_copies.rst``
