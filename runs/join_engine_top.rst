@@ -105,3 +105,15 @@ One round of ``flow/scripts/eco.tcl`` ran on e6's routed top with no clock split
     [ERROR DRT-1231] Pin g_station\[0\].u_station/u_merge_south.u_buffer.second_data\[23\]$_DFF_P_/SE does not have access point
 
 The pin belongs to an untouched flop, and its net is ``scan_en``, the widest net of the spine. The router's remedy, taking the wires off the nets of such pins as well and routing again, would reroute much of ``scan_en``, and there was no time for it in this run. The top's ECO stage was taken out of the flow again, so sign-off reads e6 as routed.
+
+Run e8: grid, scan wires and register copies
+--------------------------------------------
+
+Run e8 rebuilt the top from synthesis (scripts of commit 8e0af45, on p14's views for its tree) with four changes against e6:
+
+- The grid (``power_grid.tcl``): 2 um M8 and M9 straps 9 um apart for each net, where e6 had 1.6 um straps 13 um apart, M5 straps in the spine every 5.4 um at 0.216 um, where e6 had 0.12 um every 10.8 um, and 1.184 um M7 straps over the partitions, where e6 had 0.544 um. The bumps gained the rows 150 um either side of the spine, and each pad now feeds its straps every 2 um (``bump_sources.tcl``). On e6's database, with e6's instance powers and the sign-off's own IR scripts, the grids in between read: the extra rows and points alone 3.02% on VDD and 2.58% on VDD_JN, with the wider M8 and M9 as well 2.19% and 1.55%, then with M5 0.312 um at 10.8 um 1.63% on VDD, 0.408 um at 10.8 um 1.51%, 0.216 um at 5.4 um 1.27%, and with the wide M7 1.37% on VDD_JN and 1.20% on VSS. e6's VDD drop sat in the spine's edge rows, which the tree fills with delay buffers.
+- ``set_max_transition 320`` in the SDC, so the partitions' input pins, whose views have no limit, get the library's, and 20% slew and capacitance margin in placement repair.
+- ``keep_registers.tcl``, which splits the ``m_axis_tkeep`` and merge-buffer data registers into kept one-bit flops before synthesis (30 more flops).
+- Outside shift, ``scan_in`` now has no budget and counts from the registers' mean arrival, and its wire bound counts the capture clock's latency too (set after the run; only the sign-off reads it).
+
+After the tree, post_cts.tcl balanced 231 groups from 217.4 to 738.3 ps into 729.2 to 746.8 ps with 1,361 delay buffers, and the repairs added 2,663 and 1,313 hold cells. Detailed routing took 1 h 18 min and left no marker. The GDS was merged again with p15's layout for the sign-off, which read p15's views (latency 251 ps, where the tree was balanced on p14's 268 ps).

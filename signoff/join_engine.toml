@@ -32,8 +32,16 @@ modes = ["func", "off"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Outside shift only the scan ports' wires are bounded (set_max_delay). scan_in has no budget and counts from the
-# clk edge at the port like the inputs above, and scan_out has a zero output delay.
+# Outside shift only the scan ports' wires are bounded (set_max_delay). In func the SDC gives both a zero delay
+# from the mean clk arrival. In off the partitions' clocks are stopped, so nothing times scan_in, and it keeps the
+# input stream's budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["off"]
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "off"]

@@ -40,7 +40,8 @@ ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/floorplan flow/engine/place_pins.tcl flow
 ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place flow/engine/cts.mk flow/engine/clock_tree.tcl flow/engine/post_cts.tcl \
 	$(ENGINE_PARTITION_LATENCY)
 ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/cts
-ENGINE_FINAL_INPUTS = $(ENGINE_STAMPS)/route flow/engine/final_report.tcl $(ENGINE_PARTITION_GDS)
+ENGINE_FINAL_INPUTS = $(ENGINE_STAMPS)/route flow/engine/final_report.tcl flow/engine/grid_eco.tcl \
+	flow/engine/power_grid.tcl $(ENGINE_PARTITION_GDS)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash changes
 define engine_stamp
@@ -86,9 +87,12 @@ $(ENGINE_STAMPS)/route: $(ENGINE_STAMPS)/route.inputs $(ENGINE_STAMPS)/cts
 	$(ENGINE_ORFS) do-route
 	cp $@.inputs $@
 
-# Fill, extraction, the final netlist and the GDS with the partitions merged in
+# Fill, extraction, the final netlist and the GDS with the partitions merged in. The grid is built again on the
+# routed database first (grid_eco.tcl), which changes nothing unless power_grid.tcl changed after routing.
 $(ENGINE_STAMPS)/final: $(ENGINE_STAMPS)/final.inputs $(ENGINE_STAMPS)/route
 	$(ENGINE_ORFS) do-finish
+	GRID_ECO_ODB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb openroad -no_init -no_splash -threads $(ENGINE_CORES) -exit \
+	  flow/engine/grid_eco.tcl > $(ENGINE_BUILD)/grid_eco.log 2>&1
 	$(ENGINE_ORFS) do-gds
 	test -s $(ENGINE_RESULTS)/6_final.gds
 	cp $@.inputs $@

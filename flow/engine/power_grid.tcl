@@ -41,9 +41,10 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 #
-# M7 straps cross the partition's M6 strap pins and carry VDD_JN and VSS up to the M8 mesh. They are wide, since
-# all of a partition's current passes through them.
+# M7 straps cross the partition's M6 strap pins and carry VDD_JN and VSS up to the M8 mesh. They are as wide as the
+# deck allows on M7 (640 nm), since all of a partition's current passes through them. The VSS straps start where
+# the 1.184 um straps of run e8 did (grid_eco.tcl).
 define_pdn_grid -name partition -macro -instances $partitions -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid partition -layer M7 -width 1.184 -spacing 0.48 -pitch 5.4 -offset 1.0 -nets {VDD_JN VSS}
+add_pdn_stripe -grid partition -layer M7 -width 0.608 -spacing 1.056 -pitch 5.4 -offset 1.0 -nets {VDD_JN VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}

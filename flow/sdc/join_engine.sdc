@@ -149,11 +149,17 @@ if {$flow} {
   set_input_delay {*}$scan_arrival 0 [get_ports scan_mode]
 }
 if {!$shift && !$flow} {
-  # Outside shift scan_in reaches only shift-data pins that scan_en keeps deselected, so it counts from the clk
-  # edge at the port, as the asynchronous inputs do, and its wires keep a bound. Counted from the registers' mean
-  # clk arrival (about 700 ps), as the streams are, that bound could not be met by any wire.
-  set_input_delay -clock $engine_clock 0 [get_ports scan_in*]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+  # Outside shift scan_in reaches only shift-data pins that scan_en keeps deselected, so its wires keep a bound.
+  # In func it has no budget and counts from the registers' mean clk arrival, and the bound counts the capture
+  # clock's latency too: counted from the port without it, the mean arrival of about 700 ps alone would break it.
+  if {$mode eq "off"} {
+    # In off the partitions' clocks are stopped, so nothing times scan_in, and it keeps the input stream's budget.
+    set_input_delay {*}$engine_arrival -max 450 [get_ports scan_in*]
+    set_input_delay {*}$engine_arrival -min 0 [get_ports scan_in*]
+  } else {
+    set_input_delay {*}$engine_arrival 0 [get_ports scan_in*]
+  }
+  set_max_delay 1000 -from [get_ports scan_in*]
   set_output_delay {*}$engine_arrival 0 [get_ports scan_out*]
   # Outside shift nothing samples scan_out, so its wires keep a bound instead of a clk budget.
   set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
