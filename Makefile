@@ -223,10 +223,6 @@ partition-routed-image: $(PARTITION_FINAL)/6_final.gds
 	IMAGE_ODB=$(PARTITION_FINAL)/6_final.odb IMAGE_OUT=$(PARTITION_BUILD)/routed.png $(ROUTED_IMAGE)
 	test -s $(PARTITION_BUILD)/routed.png
 
-engine-routed-image: $(ENGINE_STAMPS)/final
-	rm -f $(ENGINE_BUILD)/routed.png
-	IMAGE_ODB=$(ENGINE_RESULTS)/6_final.odb IMAGE_OUT=$(ENGINE_BUILD)/routed.png $(ROUTED_IMAGE)
-	test -s $(ENGINE_BUILD)/routed.png
 
 # What CI runs for the partition: placement, both checks and the early sign-off
 .PHONY: partition-ci
@@ -244,6 +240,13 @@ else
 ENGINE_PARTITION_VIEWS := $(PARTITION_VIEWS_DIR)
 endif
 include flow/engine/engine.mk
+
+# Picture of the routed top, defined once engine.mk has set its paths
+engine-routed-image: $(ENGINE_STAMPS)/final
+	rm -f $(ENGINE_BUILD)/routed.png
+	IMAGE_ODB=$(ENGINE_RESULTS)/6_final.odb IMAGE_OUT=$(ENGINE_BUILD)/routed.png $(ROUTED_IMAGE)
+	test -s $(ENGINE_BUILD)/routed.png
+
 include formal/formal.mk
 include tests/four_state/four_state.mk
 include tests/power_off/power_off.mk

@@ -122,7 +122,7 @@ As built, the partition's own tree is deeper than planned. The tree builder keep
 
 Each of the partition's 33 RTL clock gates serves a queue or result entry of 128 to 152 registers, which the placer spreads over up to 100 um, wherever their readers are. Built as one gate, each gated group got an H-tree of its own over the whole block, and since the global router keeps only branch nets on M4 and M5, the long leaf nets of those trees went on M2 and M3 and gave their far sinks up to 305 ps of slew (run p11). So before the tree is built, each gate's registers are split by location into clusters of about 20, and every cluster gets a copy of the gate at its centre, on the same clock, enable and test enable (``flow/partition/clock_gate_clones.tcl``, 222 copies in all). The tree then reaches a gate copy as it reaches a leaf. The closure ECO (``flow/scripts/eco.tcl``) still cuts any leaf net longer than 30 um into 15 um tiles with a buffer each.
 
-Measured flat over both levels, ``clk`` reaches its sinks between 607 and 813 ps (run e6 with p14).
+Measured flat over both levels at SS, ``clk`` reaches its sinks between 603 and 754 ps (midway between early and late arrival), with a latest late arrival of 807 ps (run e8 with p15; e6 with p14 gave 607 to 813 ps and 870 ps).
 
 Power grid and IR drop
 ----------------------

@@ -117,3 +117,41 @@ Run e8 rebuilt the top from synthesis (scripts of commit 8e0af45, on p14's views
 - Outside shift, ``scan_in`` now has no budget and counts from the registers' mean arrival, and its wire bound counts the capture clock's latency too (set after the run; only the sign-off reads it).
 
 After the tree, post_cts.tcl balanced 231 groups from 217.4 to 738.3 ps into 729.2 to 746.8 ps with 1,361 delay buffers, and the repairs added 2,663 and 1,313 hold cells. Detailed routing took 1 h 18 min and left no marker. The GDS was merged again with p15's layout for the sign-off, which read p15's views (latency 251 ps, where the tree was balanced on p14's 268 ps).
+
+The first sign-off of e8 (constraints of commit 8e0af45) passed IR drop (VDD 1.32%, VDD_JN 1.40%, VSS 1.21% at 292.7 mW) and clock slew, and left signal slew on 7 pins, where e6 had 232. It also found three faults of its own making. The ``scan_in`` ports, now counted from the port's clk edge, read -488 ps of hold into the partitions' ``scan_in`` pins, since the capture clock arrives about 700 ps later. The ``sdc`` check wanted a budget for ``scan_in`` in off, where the partitions' clocks are stopped and nothing times it. And the deck found 394 markers of M7.W.2 on the 1.184 um M7 straps over the partitions::
+
+    fail rule/M7.W.2: 394 of 'Max. horizontal width of M7 : 640nm' at (237.67, 78.21) in join_engine ...
+
+In func, ``scan_in`` now counts from the registers' mean arrival with a zero delay, and its 1 ns bound counts the capture clock's latency, and off keeps the input stream's budget (commit 13e71f5). The M7 straps became 0.608 um, inside the old straps' footprint, and ``grid_eco.tcl`` built the whole grid again on e8's routed database (``pdngen -ripup`` and ``pdngen``, 15 seconds) before the GDS was merged again. The final stage now runs that script on every routed top.
+
+The final sign-off of e8 (constraints of commit 13e71f5, p15's views and GDS, after p15's own run) ended SIGNOFF OPEN with 25 checks passed, DRC, LVS, routing, IR drop (VDD 1.32%, VDD_JN 1.57%, VSS 1.24% at 292.7 mW), clocks (clock slew at most 38.4 ps), sdc, constrained, crossings, equivalence, bench, gate-level bench and mutants among them. The narrower M7 raised VDD_JN from 1.40% to 1.57%. Open:
+
+- Setup -32.1 ps in func and off on 14 endpoints, from ``u_control/u_clk_reset.reset_out_n`` to station 2's result-buffer ``capture`` registers, and hold -2.9 ps at SS and -10.8 ps at FF in every mode on 46 result-buffer and merge paths. e6 met hold everywhere; its tree was balanced 24 ps earlier.
+- Signal slew on 7 pins (``scan_out[7]`` at 375 ps), and ``scan_clk`` reaches the test clock mux without a port buffer.
+- The RTL comparison: every output now matches, and 13 register next states differ, in dispatch (``go``, ``credit``) and station 2's merge-buffer data bits 96 to 98.
+- Levels: p15's own run failed IR drop (0.819% against 0.8%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Clock slew pins over
+     - Signal slew pins over
+     - IR VDD / VDD_JN / VSS (%)
+     - Insertion / skew (ps, flat)
+   * - e6 with p14
+     - -816 (scan_in)
+     - met
+     - 2
+     - 232
+     - 3.27 / 3.34 / 3.62
+     - 870.1 / 206.1
+   * - e8 with p15
+     - -32.1
+     - -10.8
+     - 0
+     - 7
+     - 1.32 / 1.57 / 1.24
+     - 806.9 / 150.5

@@ -236,3 +236,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 router markers, DRC and LVS pass
      - 28,684 nets, 73,802 instances with fill
      - ``join_partition_gate_copies.rst``
+   * - e8
+     - ``join_engine``, new grid and bumps, slew limit at the partition pins, tkeep flops kept apart; grid built again on the routed top; signed off with p15
+     - GDS, sign-off
+     - -32.1
+     - -171
+     - -10.8 at FF
+     - not read
+     - 0 router markers, DRC and LVS pass
+     - 41,333 synthesised, 51,295 placed in the spine
+     - ``join_engine_top.rst``

@@ -9,7 +9,7 @@ join_engine,core_area_um2,216722
 join_engine,die_area_um2,218903
 join_engine,excepted_endpoints,636
 join_engine,exceptions,15
-join_engine,hold_slack_ns,-0.486885
+join_engine,hold_slack_ns,-0.010796
 join_engine,max_delays_ns,1
 join_engine,period_ns,1
 join_engine,power_mw,292.713
