@@ -126,7 +126,7 @@ In func, ``scan_in`` now counts from the registers' mean arrival with a zero del
 
 The final sign-off of e8 (constraints of commit 13e71f5, p15's views and GDS, after p15's own run) ended SIGNOFF OPEN with 25 checks passed, DRC, LVS, routing, IR drop (VDD 1.32%, VDD_JN 1.57%, VSS 1.24% at 292.7 mW), clocks (clock slew at most 38.4 ps), sdc, constrained, crossings, equivalence, bench, gate-level bench and mutants among them. The narrower M7 raised VDD_JN from 1.40% to 1.57%. Open:
 
-- Setup -32.1 ps in func and off on 14 endpoints, from ``u_control/u_clk_reset.reset_out_n`` to station 2's result-buffer ``capture`` registers, and hold -2.9 ps at SS and -10.8 ps at FF in every mode on 46 result-buffer and merge paths. e6 met hold everywhere; its tree was balanced 24 ps earlier.
+- Setup -32.1 ps in func and off on 14 endpoints, from ``u_control/u_clk_reset.reset_out_n`` to station 2's result-buffer ``capture`` registers, and hold -2.9 ps at SS and -10.8 ps at FF in every mode on 46 result-buffer and merge paths. e6 met hold everywhere.
 - Signal slew on 7 pins (``scan_out[7]`` at 375 ps), and ``scan_clk`` reaches the test clock mux without a port buffer.
 - The RTL comparison: every output now matches, and 13 register next states differ, in dispatch (``go``, ``credit``) and station 2's merge-buffer data bits 96 to 98.
 - Levels: p15's own run failed IR drop (0.819% against 0.8%).
