@@ -59,7 +59,7 @@ Open (figures in `signoff/pending`):
 - Partition clock slew on one walker leaf (9 pins), signal slew on 48 ingress pins, and its IR drop, 0.819% against its 0.8% share at 32.6 mW.
 - Top setup -32.1 ps on 14 paths from the clk reset synchroniser to station 2's result buffer, hold -10.8 ps at FF on 46 result-buffer and merge paths, signal slew on 7 pins (`scan_out[7]` at 375 ps) and no port buffer on `scan_clk`.
 - The top's RTL comparison: 13 register next states differ where synthesis merged equal dispatch and merge registers that `flow/engine/keep_registers.tcl` does not split. Every output matches.
-- Clock insertion delay and skew: the partitions' own trees take about 250 ps against the plan's 180 ps, and the top reaches their pins in about 480 ps, so flat over both levels the sinks spread from 603 to 754 ps (807 ps late arrival, 150.5 ps skew).
+- Clock insertion delay and skew: the partitions' own trees take about 250 ps against the plan's 180 ps, and the top reaches their pins in about 470 ps, so flat over both levels the sinks spread from 603 to 754 ps (807 ps late arrival, 150.5 ps skew).
 - The top's `levels` check follows the partition's run.
 
 ## Tools
