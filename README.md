@@ -44,7 +44,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p15, built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_gate_copies.rst`). The top figures are from run e8, built with the scripts of commit 8e0af45 on p14's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl` and signed off with the constraints of commit 13e71f5 on p15's views and GDS (`runs/join_engine_top.rst`). `runs/signoff.csv` holds the records of the sign-off runs of p15 and e8. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 13e71f5 in 12 min 23 s; the commits after it change documents, the pending list and where the Makefile defines `engine-routed-image`.
+The partition figures are from run p15, built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_gate_copies.rst`). The top figures are from run e8, built with the scripts of commit 8e0af45 on p14's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl` and signed off with the constraints of commit 13e71f5 on p15's views and GDS (`runs/join_engine_top.rst`). `runs/signoff.csv` holds the records of the sign-off runs of p15 and e8. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 13e71f5 in 12 min 23 s and at commit e07d411 in 12 min 18 s; the commits after it change only this README.
 
 ## RTL freeze
 
