@@ -11,3 +11,18 @@ yosys proc
 yosys select -set copies w:*m_axis_tkeep w:*head_data w:*second_data %u %u %ci:+\$dff\[Q\] t:\$dff %i
 yosys setattr -set keep 1 @copies %co:+\[Q\] w:* %i
 yosys techmap -map [file join [file dirname [info script]] split_registers.v] @copies
+
+# Dispatch credit counters
+#
+# The credit array is read as a memory. It is mapped to one register a
+# partition here, because synthesis would otherwise join its constant-address
+# write ports into two wide words and name the flops after those words.
+yosys memory_collect
+yosys memory_map
+
+# Merge buffers
+#
+# In the last station the partition field of every record is a constant, and
+# opt_dff replaces a flop with a constant input by that constant, kept or not.
+# The buffers keep their own hierarchy, so that this field stays a port there.
+yosys setattr -mod -set keep_hierarchy 1 lane_buffer\$*.u_merge_*
