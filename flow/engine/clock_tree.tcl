@@ -123,6 +123,26 @@ foreach port {clk pclk} offset {1.0 4.0} {
 }
 set root $roots(clk)
 
+# scan_clk port buffer
+#
+# The flow buffers no clock port, and sign-off wants a cell between every
+# input port and the logic behind it. One buffer beside the two muxes feeds
+# them both, so their scan_clk inputs stay one wire apart.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend scan_loads $iterm
+    }
+}
+set scan_root [add_buffer $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_scan_port $scan_net \
+    [expr {$core_west + 2.5}] [expr {$mux_y + 0.54}]]
+foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_root
+}
+lappend fixed [$block findInst clock_scan_port]
+
 # Stations and their partition clock gates
 #
 # A station's tap sits on the spine's centre line between the clock pins of

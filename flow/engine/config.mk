@@ -62,8 +62,9 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Placement
 export PLACE_DENSITY = 0.55
 # The station's lane drivers and the long scan wires came out of detailed routing up to 470 ps against the
-# library's 320 ps, so repair leaves a fifth of the limit spare.
-export SLEW_MARGIN = 20
+# library's 320 ps. A fifth of the limit spare left 7 pins over in e8 (scan_out[7] at 375 ps, a 161 um wire
+# from one buffer), so repair now leaves a third.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_ROOT)/flow/engine/scan_chains.tcl
 export MAX_ROUTING_LAYER = M7

@@ -29,4 +29,18 @@ export ENGINE_CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_SL
 # then, so the path goes under a name of our own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export ENGINE_FLOW_SDC        = $(ENGINE_ROOT)/flow/sdc/join_engine.sdc
+
+# Hold margin against the routed extraction
+#
+# e8 was repaired to +10 ps of hold on global routes and read -10.8 ps at FF
+# once extracted. A hold margin of 20 ps (e9's first tries, with 30 ps and
+# then no setup margin) left the ingress lane registers' input paths 60 to
+# 90 ps short after the tree, with no room left for delay at SS, so the
+# margins stay at e8's.
+# The reset synchroniser's long fanout gets its time from the clock instead
+# (post_cts.tcl).
 export HOLD_SLACK_MARGIN      = 10
+export ENGINE_RESET_LEAD      = 60
+
+# Hold misses that the repair on global routes leaves
+export POST_GLOBAL_ROUTE_TCL  = $(ENGINE_ROOT)/flow/engine/global_route_hold.tcl

@@ -38,8 +38,9 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_STAMPS)/synth flow/engine/place_partitions.tc
 	flow/engine/scan_flops.tcl $(ENGINE_PARTITION_LEF)
 ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/floorplan flow/engine/place_pins.tcl flow/engine/scan_chains.tcl
 ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place flow/engine/cts.mk flow/engine/clock_tree.tcl flow/engine/post_cts.tcl \
+	flow/engine/hold_mend.tcl \
 	$(ENGINE_PARTITION_LATENCY)
-ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/cts
+ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/cts flow/engine/global_route_hold.tcl
 ENGINE_FINAL_INPUTS = $(ENGINE_STAMPS)/route flow/engine/final_report.tcl flow/engine/grid_eco.tcl \
 	flow/engine/power_grid.tcl $(ENGINE_PARTITION_GDS)
 

@@ -222,6 +222,47 @@ set after [arrivals $groups]
 puts [format "post cts: %d delay buffers, groups now %.1f to %.1f ps" \
     $::delay_buffers [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 
+# The clk reset synchroniser leads
+#
+# Its last stage drives the synchronous reset of every spine flop, and the far
+# end of that fanout, station 2's result buffers, missed setup by 32 ps in e8.
+# The stage is taken off its leaf and clocked from the point of the delay
+# chain above it that arrives ENGINE_RESET_LEAD ps earlier. Its own first
+# stage then gains hold, and the hold repair below covers its nearest loads.
+set reset_flop ""
+foreach inst [$block getInsts] {
+    if {[string match {u_control/u_clk_reset.reset_out_n*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        set reset_flop $inst
+    }
+}
+if {$reset_flop eq ""} {
+    error "post cts: no clk reset synchroniser found"
+}
+set reset_clock [$reset_flop findITerm CLK]
+set reset_arrival [mean_arrival [list $reset_clock]]
+set goal [expr {$reset_arrival - $::env(ENGINE_RESET_LEAD)}]
+set best ""
+set best_error 1e9
+set net [$reset_clock getNet]
+while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set error [expr {abs([get_property $pin arrival_max_rise] - $goal)}]
+    if {$error < $best_error} {
+        set best $net
+        set best_error $error
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+$reset_clock disconnect
+$reset_clock connect $best
+estimate_parasitics -placement
+puts [format "post cts: clk reset synchroniser from %.1f to %.1f ps, on %s" \
+    $reset_arrival [mean_arrival [list $reset_clock]] [$best getName]]
+
 # Port delays against the built tree
 unset_case_analysis [get_ports scan_mode]
 set ::clock_tree_built 1
@@ -238,6 +279,8 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper -hold -max_buffer_percent 40
+source [file join [file dirname [info script]] hold_mend.tcl]
+mend_hold $::env(HOLD_SLACK_MARGIN) 3 -placement
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
