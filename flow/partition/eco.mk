@@ -4,6 +4,9 @@
 # into 15 um tiles, each with a buffer of its own.
 PARTITION_ECO_ARGS := ECO_LEAF_SPAN=30 ECO_LEAF_TILE=15 ECO_LEAF_BUFFER=BUFx4f_ASAP7_75t_L
 
+# Clock buffers beyond the last M5 strap of a VDD rail move inside it
+PARTITION_ECO_ARGS += ECO_RAIL_NET=VDD
+
 # Repair margins: slew in percent, setup and hold in ps
 PARTITION_ECO_ARGS += ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10
 

@@ -2,10 +2,10 @@
 #
 # The routed block comes in as ECO_INPUT_ODB with its extracted SPEF. Leaf
 # clock nets that span the block are split (ECO_LEAF_SPAN above 0), then
-# slew, setup and hold are repaired against the extracted parasitics. Only
-# the cells that this step adds, resizes or moves lose their wires, and the
-# router fills them in again. The result is written as 6_1_fill.odb for the
-# flow's final report.
+# slew, setup and hold are repaired against the extracted parasitics. The
+# global routes of the changed nets are redone, and the detailed router then
+# routes every signal net again from its guide. The result is written as
+# 6_1_fill.odb for the flow's final report.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -39,8 +39,44 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The resizer legalises each buffer it inserts through the detailed placer,
+# which must have seen the rows first: without this, insert_buffer stopped
+# with a floating-point exception once the nets carried global-route
+# estimates. The placement is legal, so nothing moves.
+detailed_placement
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# Every signal net is routed again, from a global route made afresh, since
+# routing only the touched nets stopped twice on p15 with DRT-1231 (no
+# access point) on pins of cells that had not moved, beside ones that had.
+# The old wires go first: with them in place, the repair's incremental
+# global routes stopped with GRT-0232 (congestion too high).
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires removed from $destroyed nets"
+
+# Nets keep their extracted parasitics until a repair touches them, and a
+# touched net is then estimated from its global route. Without an estimate
+# the repair fell back on wire-load models (EST-0027) and read p15 as met by
+# 26.5 ps. Placement estimates were no better: on p15 as routed they read
+# +18.1 ps against -48.1 extracted, since they miss the detours around the
+# stores, and global routes read -32.1 ps.
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
 }
 global_route -start_incremental
 
@@ -120,11 +156,70 @@ foreach net [expr {$split_nets ? [$block getNets] : {}}] {
 }
 puts "eco: $split leaf clock nets split by $inserted buffers"
 
+# Clock buffers on rail ends
+#
+# Rows in the channels between macros end short of the next M5 strap, so
+# their rails are fed from one side only. p15's worst IR drop (0.819%) sat
+# on a leaf clock buffer 3 um out on such an end, where the rows above and
+# below read a tenth of it. A clock buffer beyond the last strap of its
+# rail moves along its row to just inside that strap.
+if {[env_var_exists_and_non_empty ECO_RAIL_NET]} {
+    set straps {}
+    set rails {}
+    foreach swire [[$block findNet $::env(ECO_RAIL_NET)] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            switch [[$box getTechLayer] getName] {
+                M5 { lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]] }
+                M1 { lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach rail $rails {
+            lassign $rail rail_min rail_max rail_y
+            if {$rail_y < [$box yMin] || $rail_y > [$box yMax] || [$box xMax] < $rail_min || [$box xMin] > $rail_max} {
+                continue
+            }
+            set crossings [lsort -integer [lmap strap $straps {
+                lassign $strap x y_min y_max
+                if {$x < $rail_min || $x > $rail_max || $rail_y < $y_min || $rail_y > $y_max} continue
+                set x
+            }]]
+            if {[llength $crossings] == 0} {
+                continue
+            }
+            set first [lindex $crossings 0]
+            set last [lindex $crossings end]
+            if {[$box xMax] < $first} {
+                $inst setLocation [expr {$first - [$box getDX] / 2}] [$box yMin]
+            } elseif {[$box xMin] > $last} {
+                $inst setLocation [expr {$last - [$box getDX] / 2}] [$box yMin]
+            } else {
+                continue
+            }
+            incr moved
+            break
+        }
+    }
+    puts "eco: $moved clock buffers moved off rail ends"
+}
+
 # Slew, setup and hold
 #
-# Nets that a repair touches lose their extracted parasitics and are
-# estimated from placement, which reads optimistic here, so setup is
-# repaired with a margin.
+# A touched net's global-route estimate read 16 ps optimistic on p15's
+# worst path, so setup is repaired with a margin.
 if {$::env(ECO_MODE) eq "full"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
@@ -140,69 +235,22 @@ set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a cell that is new, resized or moved
-set touched [dict create]
+# Cells that are new, resized or moved
 set changed 0
-set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
     }
-    if {[[$inst getMaster] isFiller]} {
-        continue
-    }
-    incr changed
-    lappend changed_insts $inst
-}
-
-# The router finds new pin access points for the cells beside a changed one,
-# and stopped with DRT-1231 on a neighbour's pin whose old wire still ended
-# where no access point was left (a scan enable pin, in p15's first round).
-# So the nets of every cell that shares a row with a changed cell and comes
-# within a micron of it are routed again as well.
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {[$block getDbUnitsPerMicron] * 1}]
-set neighbours 0
-set rerouted [dict create]
-foreach inst $changed_insts {
-    dict set rerouted $inst 1
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x_min x_max other
-        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach || [dict exists $rerouted $other]} {
-            continue
-        }
-        dict set rerouted $other 1
-        incr neighbours
+    if {![[$inst getMaster] isFiller]} {
+        incr changed
     }
 }
-foreach inst [dict keys $rerouted] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: $changed cells new, resized or moved, $neighbours beside them; wires removed from [dict size $touched] nets"
+puts "eco: $changed cells new, resized or moved"
 
 global_route -end_incremental
-report_state "after repair, on placement estimates for the touched nets"
+report_state "after repair, on global-route estimates for the touched nets"
 
 # Route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
