@@ -134,20 +134,23 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
 	  RUN_LOG_NAME_STEM=timing CHECK_ODB=$(abspath $<)
 
-# Closure ECO on the routed partition, kept out of the hand-off: one round
-# of flow/scripts/eco.tcl (leaf split, slew, setup, hold), followed by the
-# flow's final report, in its own folder. On p15 its detailed routing
-# stopped twice with DRT-1231 (runs/join_partition_gate_copies.rst), so the
-# views, the sign-off and the own checks read the routed partition itself.
+# Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl (leaf
+# split, rail ends, slew, setup, hold, signal nets routed again), each
+# followed by the flow's final report, in a folder of its own. The views,
+# the sign-off and the own checks read round 1's result (p16). Round 2
+# (make partition-eco-2) repairs against round 1's extraction and has not
+# been signed off.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
-PARTITION_FINAL := $(PARTITION_RESULTS)
+PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
+PARTITION_FINAL := $(PARTITION_ECO)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
 
-# Round $(1) reads the final database in $(2) and writes to $(3). A full round splits leaf clock nets and repairs
-# slew, setup and hold; a last one only swaps cells for setup and buffers hold paths.
+# Round $(1) reads the final database in $(2) and writes to $(3), with the settings $(5) on top of eco.mk's. A full
+# round splits leaf clock nets and repairs slew, setup and hold; a last one only swaps cells for setup and buffers
+# hold paths.
 define partition_eco_round
 $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk flow/partition/route_layers.tcl
 	rm -rf $(3)
@@ -155,20 +158,26 @@ $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk fl
 	cp $(2)/6_final.sdc $(3)/6_1_fill.sdc
 	cp $(2)/6_final.sdc $(3)/6_final.sdc
 	cp $(2)/scan_chains.txt $(3)/scan_chains.txt
-	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports $(PARTITION_ECO_ARGS) \
+	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports $(PARTITION_ECO_ARGS) $(5) \
 	  ECO_ROUND=$(1) ECO_MODE=$(4) ECO_INPUT_ODB=$(2)/6_final.odb ECO_INPUT_SPEF=$(2)/6_final.spef \
 	  ECO_SDC=$(abspath $(PARTITION_SDC)) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco
 	test -s $(3)/6_1_fill.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports do-6_report
 endef
 $(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO),full))
+$(eval $(call partition_eco_round,2,$(PARTITION_ECO),$(PARTITION_ECO_2),full,$(PARTITION_ECO_2_ARGS)))
 
 $(PARTITION_ECO)/6_final.gds: $(PARTITION_ECO)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO) LOG_DIR=$(PARTITION_ECO)/logs REPORTS_DIR=$(PARTITION_ECO)/reports do-gds
 	test -s $@
 
-.PHONY: partition-eco
+$(PARTITION_ECO_2)/6_final.gds: $(PARTITION_ECO_2)/6_final.odb
+	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO_2) LOG_DIR=$(PARTITION_ECO_2)/logs REPORTS_DIR=$(PARTITION_ECO_2)/reports do-gds
+	test -s $@
+
+.PHONY: partition-eco partition-eco-2
 partition-eco: $(PARTITION_ECO)/6_final.gds
+partition-eco-2: $(PARTITION_ECO_2)/6_final.gds
 
 # Views of the routed partition for the top, each corner in a session of its own
 PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views
@@ -305,8 +314,9 @@ engine-signoff: $(ENGINE_STAMPS)/final
 	  --out $(BUILD)/signoff/join_engine
 
 own-signoff-checks: $(PARTITION_FINAL)/6_final.gds $(ENGINE_STAMPS)/final
-	$(MAKE) --no-print-directory -k layout-checks CHECK_STAGE=final
-	$(MAKE) --no-print-directory -k scan-shift-partition scan-shift-engine four-state
+	$(MAKE) --no-print-directory -k layout-checks CHECK_STAGE=final CHECK_PARTITION_FINAL=$(PARTITION_FINAL)
+	$(MAKE) --no-print-directory -k scan-shift-partition scan-shift-engine four-state \
+	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v SCAN_PARTITION_CHAINS=$(PARTITION_FINAL)/scan_chains.txt
 	$(MAKE) --no-print-directory power-off-sim POWER_OFF_ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) \
 	  POWER_OFF_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v
 

@@ -155,3 +155,24 @@ The final sign-off of e8 (constraints of commit 13e71f5, p15's views and GDS, af
      - 7
      - 1.32 / 1.57 / 1.24
      - 806.9 / 150.5
+
+Run e9: RTL names, reset synchroniser lead, scan_clk buffer
+-----------------------------------------------------------
+
+e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef, on p15's views for its tree (latency 251 ps), and signed off with p16's views and GDS. Its changes against e8:
+
+- ``keep_registers.tcl`` maps the dispatch ``credit`` array to one five-bit register a partition (synthesis had packed it into two 20-bit words named after the words), and keeps the eight merge buffers as modules of their own, since ``opt_dff`` folds a flop with a constant input into that constant even when it is kept, and station 3's partition field is constant. On the synthesised netlist the sign-off's ``rtl`` check then passed with 13,087 of 13,091 next states proved and 4 CRC points on random cycles.
+- ``post_cts.tcl`` clocks the last stage of the clk reset synchroniser from the point of its leaf's delay chain that arrives 60 ps earlier (``ENGINE_RESET_LEAD``): ``post cts: clk reset synchroniser from 720.6 to 664.2 ps``.
+- ``clock_tree.tcl`` gives ``scan_clk`` a BUFx12f beside the two test clock muxes.
+- Placement repair keeps 35% of the slew limit spare (20% in e8).
+- ``hold_mend.tcl`` gives a load pin that the hold repair leaves short a chain of delay cells of its own, after the tree and after the repair on global routes, where setup leaves room at SS.
+
+Two tries at larger margins came first. With 30 ps of setup margin and 25 ps of hold margin, and then with none and 20 ps, the hold repair after the tree found 18,031 and 17,083 endpoints and stopped about 59 ps short (RSZ-0064) on a scan hop from the clamp enable flop to a station lane register and on the ingress lane registers' input paths, whose setup left no room for delay at SS. With e8's margins (none and 10 ps) it found 4,458, inserted 2,754 buffers and ended at +2.4 ps. After the repair on global routes the mend gave 149 pins a delay cell each, and the flow read -21.7 ps setup and +7.7 ps hold on global-route estimates. Detailed routing took 1 h 24 min and left no marker.
+
+The sign-off of e9 with p16 inside passed the RTL comparison (its only failure was the stale pending row), the port buffers, clock slew, IR drop (VDD 1.23%, VDD_JN 1.58%, VSS 1.24%), DRC of the routed top, LVS, crossings and the benches. Open::
+
+    fail setup/func/SS: -0.000927 ns (at least 0), m_axis_tready to u_egress/m_axis_tkeep[28]$_SDFFE_PN0P_/D; 4 of 30930 endpoints miss
+    fail hold/func/SS: -0.02057 ns (at least 0), g_station[0].u_station/u_merge_north.u_buffer/head_data[49]$_DFF_P_/QN to u_egress/u_buffer_north.second_data[49]$_DFF_P_/D; 36 of 30918 endpoints miss
+    fail slew/func/SS: 1 pins over; worst scan_out[4] 0.3659 ns (at most 0.32)
+
+Hold now fails at SS and TT and is met at FF. The 36 paths run from station 0's north merge buffer to the egress buffer, which hang on different branches of the tree below ``clock_north_2``. The worst one has 97 ps of data path (clock to output and one inverter), its launch clock arrives 605 ps early and its capture clock 728 ps late, and only 13.9 ps of that comes back as common path.

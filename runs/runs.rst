@@ -246,3 +246,23 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 router markers, DRC and LVS pass
      - 41,333 synthesised, 51,295 placed in the spine
      - ``join_engine_top.rst``
+   * - p16
+     - ``join_partition``, closure ECO round 1 on p15: every signal net routed again from a fresh global route, touched nets estimated from global routes, clock buffers off rail ends
+     - GDS, sign-off
+     - -11.3
+     - -26
+     - -20.6 at FF
+     - 0 (global route in the ECO)
+     - 0 router markers, DRC and LVS pass
+     - 27,933 placed, 56.3% utilisation
+     - ``join_partition_eco_reroute.rst``
+   * - e9
+     - ``join_engine``, RTL register names kept, reset synchroniser clocked 60 ps early, ``scan_clk`` port buffer, 35% slew margin, hold mend; signed off with p16
+     - GDS, sign-off
+     - -0.9
+     - -2
+     - -20.6 at SS, met at FF
+     - not read
+     - 0 router markers, DRC and LVS pass
+     - 40,221 synthesised, 52,580 placed in the spine
+     - ``join_engine_top.rst``

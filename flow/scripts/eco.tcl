@@ -53,10 +53,14 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 # routing only the touched nets stopped twice on p15 with DRT-1231 (no
 # access point) on pins of cells that had not moved, beside ones that had.
 # The old wires go first: with them in place, the repair's incremental
-# global routes stopped with GRT-0232 (congestion too high).
+# global routes stopped with GRT-0232 (congestion too high). With
+# ECO_KEEP_CLOCK_WIRES, clock nets keep theirs unless the repair touches
+# them: round 1 on p15, which routed the tree again as well, came out of
+# sign-off 20 ps short of hold at FF where it had repaired to +10 ps.
+set keep_clock [expr {[env_var_exists_and_non_empty ECO_KEEP_CLOCK_WIRES] && $::env(ECO_KEEP_CLOCK_WIRES)}]
 set destroyed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || ($keep_clock && [$net getSigType] eq "CLOCK")} {
         continue
     }
     set wire [$net getWire]
@@ -243,8 +247,15 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
     }
-    if {![[$inst getMaster] isFiller]} {
-        incr changed
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 puts "eco: $changed cells new, resized or moved"
