@@ -4,7 +4,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ![join_partition routed (run p16)](runs/join_partition_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have a complete sign-off run in every mode. The partition (run p16, a closure ECO round on p15 that routes every signal net again) passes 24 checks, IR drop, DRC, LVS, equivalence and the RTL comparison among them, and misses setup (-11.3 ps on 9 endpoints), hold (-20.6 ps at FF on 10), clock slew on 2 pins and signal slew on 9. The top (run e9, with p16 inside) passes 26 checks, the RTL comparison, IR drop, clock slew, DRC, LVS and the gate-level bench from every start among them, and misses setup by 0.9 ps on 4 endpoints, hold by 20.6 ps at SS on 36 station-to-egress paths, and slew on `scan_out[4]`. Every miss is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS and have a complete sign-off run in every mode. The partition (run p16, a closure ECO round on p15 that routes every signal net again) passes 24 checks, DRC, LVS, equivalence and the RTL comparison among them, and IR drop (0.52%, which failed in that run only because its pending row was still listed, and passes in a run of its own without the row). It misses setup (-11.3 ps on 9 endpoints), hold (-20.6 ps at FF on 10), clock slew on 2 pins and signal slew on 9. The top (run e9, with p16 inside) passes 25 checks, IR drop, clock slew, DRC, LVS and the gate-level bench from every start among them, and the RTL comparison (likewise failed only on its stale pending row, and passes in a run of its own). It misses setup by 0.9 ps on 4 endpoints, hold by 20.6 ps at SS on 36 station-to-egress paths, and slew on `scan_out[4]`. Every miss is listed in `signoff/pending`.
 
 ## Targets
 
@@ -44,7 +44,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p16, one round of the closure ECO (`flow/scripts/eco.tcl` of commit 7e308c4, `make partition-eco`) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e9, built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`, and signed off with p16's views and GDS (`runs/join_engine_top.rst`). `runs/signoff.csv` holds the records of the sign-off runs of p16 and e9.
+The partition figures are from run p16, one round of the closure ECO (`flow/scripts/eco.tcl` of commit 7e308c4, `make partition-eco`) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e9, built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`, and signed off with p16's views and GDS (`runs/join_engine_top.rst`). `runs/signoff.csv` holds the records of the sign-off runs of p16 and e9. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit c572745 in 11 min 50 s; the commits after it change only this README.
 
 ## RTL freeze
 
