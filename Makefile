@@ -136,14 +136,13 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 
 # Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl (leaf
 # split, rail ends, slew, setup, hold, signal nets routed again), each
-# followed by the flow's final report, in a folder of its own. The views,
-# the sign-off and the own checks read round 1's result (p16). Round 2
-# (make partition-eco-2) repairs against round 1's extraction and has not
-# been signed off.
+# followed by the flow's final report, in a folder of its own. Round 2
+# repairs against round 1's extraction, and the views, the sign-off and the
+# own checks read its result.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
-PARTITION_FINAL := $(PARTITION_ECO)
+PARTITION_FINAL := $(PARTITION_ECO_2)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
@@ -175,9 +174,8 @@ $(PARTITION_ECO_2)/6_final.gds: $(PARTITION_ECO_2)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO_2) LOG_DIR=$(PARTITION_ECO_2)/logs REPORTS_DIR=$(PARTITION_ECO_2)/reports do-gds
 	test -s $@
 
-.PHONY: partition-eco partition-eco-2
-partition-eco: $(PARTITION_ECO)/6_final.gds
-partition-eco-2: $(PARTITION_ECO_2)/6_final.gds
+.PHONY: partition-eco
+partition-eco: $(PARTITION_FINAL)/6_final.gds
 
 # Views of the routed partition for the top, each corner in a session of its own
 PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views

@@ -176,3 +176,5 @@ The sign-off of e9 with p16 inside passed the RTL comparison (its only failure w
     fail slew/func/SS: 1 pins over; worst scan_out[4] 0.3659 ns (at most 0.32)
 
 Hold now fails at SS and TT and is met at FF. The 36 paths run from station 0's north merge buffer to the egress buffer, which hang on different branches of the tree below ``clock_north_2``. The worst one has 97 ps of data path (clock to output and one inverter), its launch clock arrives 605 ps early and its capture clock 728 ps late, and only 13.9 ps of that comes back as common path.
+
+Once p17 had passed its own timing, e9's GDS was merged again with p17's and the top was signed off once more with p17's views (latency 253 ps against p16's 251). The top's own figures did not move: setup -0.9 ps on the same 4 endpoints, hold -20.6 ps at SS on the same 36, and ``scan_out[4]`` at 366 ps.

@@ -35,4 +35,50 @@ Detailed routing took about 1 h 15 min at six threads and left no marker. The si
     fail hold/func/FF: -0.020611 ns (at least 0), u_directory/near_word[55]$_DFF_P_/QN to g_directory[0].u_directory_macro/u_macro/wdata_in[55]; 10 of 12185 endpoints miss
     fail slew/func/TT: 94.494 ps (at most 60), u_walker/pending[0]$_SDFF_PN0_/CLK; 2 of 5561 pins over
 
-Round 1 had repaired hold to +10 ps on estimates while the whole tree was routed again, so round 2 (p17) repairs against p16's extraction, keeps the clock nets' wires unless a repair touches them, splits no leaf, and uses 15 ps of hold and 20 ps of setup margin (``PARTITION_ECO_2_ARGS``). It leaves leaf 13's wire as it is. Round 2 has not been signed off, and the views, the sign-off and the own checks read p16.
+Round 1 had repaired hold to +10 ps on estimates while the whole tree was routed again, so round 2 repairs against p16's extraction, keeps the clock nets' wires unless a repair touches them, splits no leaf, and uses 15 ps of hold and 20 ps of setup margin (``PARTITION_ECO_2_ARGS``). It leaves leaf 13's wire as it is.
+
+Round 2 (p17) on p16::
+
+    eco: before
+    worst slack max -11.3
+    worst slack min -20.6
+    eco: wires removed from 27700 nets
+    eco: 0 leaf clock nets split by 0 buffers
+    eco: 1 clock buffers moved off rail ends
+    [INFO RSZ-0038] Inserted 10 buffers in 7 nets.
+    [INFO RSZ-0051] Resized 33 instances: 2 up, 0 up match, 0 down, 31 VT
+    [INFO RSZ-0032] Inserted 75 hold buffers.
+    eco: after repair, on global-route estimates for the touched nets
+    worst slack max 19.8
+    worst slack min 15.0
+
+Detailed routing took 2 h 26 min, since it shared the machine with the top's run and sign-off, and left no marker. The sign-off of p17 passed setup and hold in every mode and corner (36 of 36 items), with IR drop, DRC, LVS, equivalence and the RTL comparison. Clock slew stayed on leaf 13's 2 pins (94.6 ps), as expected with its wire kept, and signal slew rose to 13 walker pins (359 ps). p17 is the hand-off: the views, the top's sign-off and the own checks read ``build/join_partition/eco_2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps, endpoints)
+     - Hold (ps)
+     - Clock slew at TT
+     - Signal slew at SS
+     - IR drop
+   * - p15, no ECO
+     - -48.1 (39)
+     - +3.8 at FF
+     - 185.7 ps, 9 pins
+     - 359 ps, 48 pins
+     - 0.819%
+   * - p16, round 1
+     - -11.3 (9)
+     - -20.6 at FF (10)
+     - 94.5 ps, 2 pins
+     - 333 ps, 9 pins
+     - 0.52%
+   * - p17, round 2
+     - met
+     - met
+     - 94.6 ps, 2 pins
+     - 359 ps, 13 pins
+     - 0.56%
+

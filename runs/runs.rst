@@ -256,8 +256,18 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 router markers, DRC and LVS pass
      - 27,933 placed, 56.3% utilisation
      - ``join_partition_eco_reroute.rst``
+   * - p17
+     - ``join_partition``, closure ECO round 2 on p16: repaired against p16's extraction, clock wires kept, 15 ps hold and 20 ps setup margin
+     - GDS, sign-off
+     - +9.3
+     - 0
+     - +10.2
+     - 0 (global route in the ECO)
+     - 0 router markers, DRC and LVS pass
+     - 28,229 placed, 56.4% utilisation
+     - ``join_partition_eco_reroute.rst``
    * - e9
-     - ``join_engine``, RTL register names kept, reset synchroniser clocked 60 ps early, ``scan_clk`` port buffer, 35% slew margin, hold mend; signed off with p16
+     - ``join_engine``, RTL register names kept, reset synchroniser clocked 60 ps early, ``scan_clk`` port buffer, 35% slew margin, hold mend; signed off with p16, then with p17
      - GDS, sign-off
      - -0.9
      - -2
