@@ -142,12 +142,14 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
-PARTITION_FINAL := $(PARTITION_ECO_2)
+PARTITION_ECO_3 := $(PARTITION_BUILD)/eco_3
+PARTITION_FINAL := $(PARTITION_ECO_3)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
 
-# Round $(1) reads the final database in $(2) and writes to $(3), with the settings $(5) on top of eco.mk's. A full
+# Round $(1) reads the final database in $(2) and writes to $(3), with the settings $(5) on top of eco.mk's. The
+# script runs from a copy, since OpenROAD reads a script as it goes and an edit during a run breaks it. A full
 # round splits leaf clock nets and repairs slew, setup and hold; a last one only swaps cells for setup and buffers
 # hold paths.
 define partition_eco_round
@@ -157,22 +159,23 @@ $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk fl
 	cp $(2)/6_final.sdc $(3)/6_1_fill.sdc
 	cp $(2)/6_final.sdc $(3)/6_final.sdc
 	cp $(2)/scan_chains.txt $(3)/scan_chains.txt
+	cp flow/scripts/eco.tcl $(3)/eco.tcl
 	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports $(PARTITION_ECO_ARGS) $(5) \
 	  ECO_ROUND=$(1) ECO_MODE=$(4) ECO_INPUT_ODB=$(2)/6_final.odb ECO_INPUT_SPEF=$(2)/6_final.spef \
-	  ECO_SDC=$(abspath $(PARTITION_SDC)) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=eco
+	  ECO_SDC=$(abspath $(PARTITION_SDC)) run RUN_SCRIPT=$(3)/eco.tcl RUN_LOG_NAME_STEM=eco
 	test -s $(3)/6_1_fill.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(3) LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports do-6_report
 endef
 $(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO),full))
 $(eval $(call partition_eco_round,2,$(PARTITION_ECO),$(PARTITION_ECO_2),full,$(PARTITION_ECO_2_ARGS)))
+$(eval $(call partition_eco_round,3,$(PARTITION_ECO_2),$(PARTITION_ECO_3),full,$(PARTITION_ECO_3_ARGS)))
 
-$(PARTITION_ECO)/6_final.gds: $(PARTITION_ECO)/6_final.odb
-	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO) LOG_DIR=$(PARTITION_ECO)/logs REPORTS_DIR=$(PARTITION_ECO)/reports do-gds
-	test -s $@
-
-$(PARTITION_ECO_2)/6_final.gds: $(PARTITION_ECO_2)/6_final.odb
-	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_ECO_2) LOG_DIR=$(PARTITION_ECO_2)/logs REPORTS_DIR=$(PARTITION_ECO_2)/reports do-gds
-	test -s $@
+define partition_eco_gds
+$(1)/6_final.gds: $(1)/6_final.odb
+	$(PARTITION_ORFS) RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports do-gds
+	test -s $$@
+endef
+$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2) $(PARTITION_ECO_3),$(eval $(call partition_eco_gds,$(round))))
 
 .PHONY: partition-eco
 partition-eco: $(PARTITION_FINAL)/6_final.gds
@@ -249,9 +252,9 @@ endif
 include flow/engine/engine.mk
 
 # Picture of the routed top, defined once engine.mk has set its paths
-engine-routed-image: $(ENGINE_STAMPS)/final
+engine-routed-image: $(ENGINE_FINAL_DIR)/6_final.gds
 	rm -f $(ENGINE_BUILD)/routed.png
-	IMAGE_ODB=$(ENGINE_RESULTS)/6_final.odb IMAGE_OUT=$(ENGINE_BUILD)/routed.png $(ROUTED_IMAGE)
+	IMAGE_ODB=$(ENGINE_FINAL_DIR)/6_final.odb IMAGE_OUT=$(ENGINE_BUILD)/routed.png $(ROUTED_IMAGE)
 	test -s $(ENGINE_BUILD)/routed.png
 
 include formal/formal.mk
@@ -301,20 +304,22 @@ clean-partition:
 # scripts on the routed netlists and layouts. make -k signoff runs every
 # part even when one fails.
 
-ENGINE_FINAL_NETLIST := $(ENGINE_RESULTS)/6_final.v
+ENGINE_FINAL_NETLIST := $(ENGINE_FINAL_DIR)/6_final.v
 
 .PHONY: signoff partition-signoff engine-signoff own-signoff-checks
 partition-signoff: $(PARTITION_FINAL)/6_final.gds
 	signoff run signoff/$(PARTITION).toml -j 8 --record --out $(BUILD)/signoff/$(PARTITION)
 
-engine-signoff: $(ENGINE_STAMPS)/final
+engine-signoff: $(ENGINE_FINAL_DIR)/6_final.gds
 	signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
 	  --out $(BUILD)/signoff/join_engine
 
-own-signoff-checks: $(PARTITION_FINAL)/6_final.gds $(ENGINE_STAMPS)/final
-	$(MAKE) --no-print-directory -k layout-checks CHECK_STAGE=final CHECK_PARTITION_FINAL=$(PARTITION_FINAL)
+own-signoff-checks: $(PARTITION_FINAL)/6_final.gds $(ENGINE_FINAL_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -k layout-checks CHECK_STAGE=final CHECK_PARTITION_FINAL=$(PARTITION_FINAL) \
+	  CHECK_ENGINE_RESULTS=$(ENGINE_FINAL_DIR)
 	$(MAKE) --no-print-directory -k scan-shift-partition scan-shift-engine four-state \
-	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v SCAN_PARTITION_CHAINS=$(PARTITION_FINAL)/scan_chains.txt
+	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v SCAN_PARTITION_CHAINS=$(PARTITION_FINAL)/scan_chains.txt \
+	  SCAN_ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) SCAN_ENGINE_CHAINS=$(ENGINE_FINAL_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory power-off-sim POWER_OFF_ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) \
 	  POWER_OFF_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v
 

@@ -98,6 +98,41 @@ $(ENGINE_STAMPS)/final: $(ENGINE_STAMPS)/final.inputs $(ENGINE_STAMPS)/route
 	test -s $(ENGINE_RESULTS)/6_final.gds
 	cp $@.inputs $@
 
+# Closure ECO on the routed top: rounds of flow/scripts/eco.tcl, each followed by the flow's final report, in a
+# folder of its own. The last round's database gets the GDS with the partitions merged in, and sign-off, the picture
+# and the own checks read it.
+include flow/engine/eco.mk
+ENGINE_ECO := $(ENGINE_BUILD)/eco
+ENGINE_ECO_2 := $(ENGINE_BUILD)/eco_2
+ENGINE_FINAL_DIR := $(ENGINE_ECO_2)
+
+# Round $(1) reads the final database in $(2), after $(3), and writes to $(4) with the settings $(5). The script runs
+# from a copy, as in the partition's rounds.
+define engine_eco_round
+$(4)/6_final.odb: $(3) flow/scripts/eco.tcl flow/engine/eco.mk
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp $(2)/6_final.sdc $(4)/6_1_fill.sdc
+	cp $(2)/6_final.sdc $(4)/6_final.sdc
+	cp $(2)/scan_chains.txt $(4)/scan_chains.txt
+	cp flow/scripts/eco.tcl $(4)/eco.tcl
+	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(4) LOG_DIR=$(CURDIR)/$(4)/logs REPORTS_DIR=$(CURDIR)/$(4)/reports $(5) \
+	  ECO_ROUND=$(1) ECO_INPUT_ODB=$(CURDIR)/$(2)/6_final.odb ECO_INPUT_SPEF=$(CURDIR)/$(2)/6_final.spef \
+	  ECO_SDC=$(CURDIR)/flow/sdc/join_engine.sdc run RUN_SCRIPT=$(CURDIR)/$(4)/eco.tcl RUN_LOG_NAME_STEM=eco
+	test -s $(4)/6_1_fill.odb
+	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(4) LOG_DIR=$(CURDIR)/$(4)/logs REPORTS_DIR=$(CURDIR)/$(4)/reports do-6_report
+endef
+$(eval $(call engine_eco_round,1,$(ENGINE_RESULTS),$(ENGINE_STAMPS)/final,$(ENGINE_ECO),$(ENGINE_ECO_ARGS)))
+$(eval $(call engine_eco_round,2,$(ENGINE_ECO),$(ENGINE_ECO)/6_final.odb,$(ENGINE_ECO_2),$(ENGINE_ECO_2_ARGS)))
+
+$(ENGINE_FINAL_DIR)/6_final.gds: $(ENGINE_FINAL_DIR)/6_final.odb $(ENGINE_PARTITION_GDS)
+	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR) LOG_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR)/reports do-gds
+	test -s $@
+
+.PHONY: engine-eco
+engine-eco: $(ENGINE_FINAL_DIR)/6_final.gds
+
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-timing engine-image
 .PHONY: engine-early engine-clean engine-force engine-congestion engine-bump-sources
 engine-synth: $(ENGINE_STAMPS)/synth

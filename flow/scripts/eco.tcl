@@ -1,11 +1,12 @@
 # Closure ECO on a routed database, for either level
 #
 # The routed block comes in as ECO_INPUT_ODB with its extracted SPEF. Leaf
-# clock nets that span the block are split (ECO_LEAF_SPAN above 0), then
-# slew, setup and hold are repaired against the extracted parasitics. The
-# global routes of the changed nets are redone, and the detailed router then
-# routes every signal net again from its guide. The result is written as
-# 6_1_fill.odb for the flow's final report.
+# clock nets that span the block are split (ECO_LEAF_SPAN above 0), late
+# leaves and memory clock pins are moved, then slew, setup and hold are
+# repaired against the extracted parasitics. A full round routes every
+# signal net again from a fresh global route; a last round
+# (ECO_KEEP_SIGNAL_WIRES) routes only the nets that it touched. The result
+# is written as 6_1_fill.odb for the flow's final report.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,12 +17,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port budgets count from the mean clock arrival that the SDC measures as
+# it is read, so the SPEF goes first. Read the other way round, the top
+# showed 902 hold misses that sign-off does not see, the worst at registers
+# behind its input ports.
+# Rounds 1 and 2 of the partition read the SDC first (ECO_SDC_FIRST), as
+# they were run for p16 and p17.
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+set sdc_first [expr {[env_var_exists_and_non_empty ECO_SDC_FIRST] && $::env(ECO_SDC_FIRST)}]
+if {$sdc_first} {
+    read_sdc $::env(ECO_SDC)
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_INPUT_SPEF)
 }
+if {!$sdc_first} {
+    read_sdc $::env(ECO_SDC)
+}
+set_propagated_clock [all_clocks]
 
 proc report_state {label} {
     puts "eco: $label"
@@ -29,6 +42,8 @@ proc report_state {label} {
     report_worst_slack -min -digits 1
     report_tns -digits 1
     report_check_types -max_slew
+    report_checks -path_delay min -format end -group_path_count 5 -digits 1
+    report_checks -path_delay max -format end -group_path_count 5 -digits 1
 }
 report_state "before"
 
@@ -57,10 +72,15 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 # ECO_KEEP_CLOCK_WIRES, clock nets keep theirs unless the repair touches
 # them: round 1 on p15, which routed the tree again as well, came out of
 # sign-off 20 ps short of hold at FF where it had repaired to +10 ps.
+#
+# With ECO_KEEP_SIGNAL_WIRES, a last round that changes a few cells keeps
+# every wire that it does not touch, so that the rest of the block keeps its
+# extracted timing.
 set keep_clock [expr {[env_var_exists_and_non_empty ECO_KEEP_CLOCK_WIRES] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+set keep_signal [expr {[env_var_exists_and_non_empty ECO_KEEP_SIGNAL_WIRES] && $::env(ECO_KEEP_SIGNAL_WIRES)}]
 set destroyed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || ($keep_clock && [$net getSigType] eq "CLOCK")} {
+    if {[$net isSpecial] || $keep_signal || ($keep_clock && [$net getSigType] eq "CLOCK")} {
         continue
     }
     set wire [$net getWire]
@@ -77,12 +97,27 @@ puts "eco: wires removed from $destroyed nets"
 # 26.5 ps. Placement estimates were no better: on p15 as routed they read
 # +18.1 ps against -48.1 extracted, since they miss the detours around the
 # stores, and global routes read -32.1 ps.
+#
+# The global router skips nets that have wires, so with the signal wires
+# kept, touched nets are estimated from placement (they are short ones
+# beside the cells that changed), and the router is run again once their
+# wires are gone.
 global_route -allow_congestion -verbose
-estimate_parasitics -global_routing
+estimate_parasitics [expr {$keep_signal ? "-placement" : "-global_routing"}]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_INPUT_SPEF)
 }
-global_route -start_incremental
+if {!$keep_signal} {
+    global_route -start_incremental
+}
+
+# Pins of every routed net, to find the nets that the edits below reconnect
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+}
 
 # Leaf clock nets
 #
@@ -95,12 +130,14 @@ global_route -start_incremental
 # drives buffers as well as a register or a memory is treated the same way
 # whatever its length, because that one sink keeps the whole net on M2 and M3.
 set span_limit [expr {round($::env(ECO_LEAF_SPAN) * $dbu)}]
-set tile [expr {round($::env(ECO_LEAF_TILE) * $dbu)}]
-set leaf_buffer [lindex [get_lib_cells */$::env(ECO_LEAF_BUFFER)] 0]
 set round $::env(ECO_ROUND)
 set split 0
 set inserted 0
 set split_nets [expr {$::env(ECO_MODE) eq "full" && $span_limit > 0}]
+if {$split_nets} {
+    set tile [expr {round($::env(ECO_LEAF_TILE) * $dbu)}]
+    set leaf_buffer [lindex [get_lib_cells */$::env(ECO_LEAF_BUFFER)] 0]
+}
 foreach net [expr {$split_nets ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -159,6 +196,212 @@ foreach net [expr {$split_nets ? [$block getNets] : {}}] {
     incr split
 }
 puts "eco: $split leaf clock nets split by $inserted buffers"
+
+# Late leaves
+#
+# Round 1 split long leaves, and a split leaf whose parent buffer was itself
+# slow came out late: on p17, 8 walker registers at 390 and 416 ps at SS
+# against 354 ps for the 99th percentile of all 5,567, which alone made up
+# 62 ps of the block's spread. A leaf buffer whose registers arrive more
+# than ECO_LATE_CLOCK_MARGIN (ps) after that percentile moves to the nearest
+# leaf net of the same ungated branch that brings them back under it. A
+# buffer that is then the only load of its parent is taken out, and its
+# registers join the parent's net.
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: [$inst getName] has no input"
+}
+
+proc clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[buffer_input [$driver getInst]] getNet]
+    }
+}
+
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc leaf_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
+            && [get_property [pin_of $iterm] is_register_clock]} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+
+proc latest_arrival {iterms} {
+    set latest 0
+    foreach iterm $iterms {
+        set latest [expr {max($latest, [get_property [pin_of $iterm] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+set moved_leaves 0
+set removed_leaves 0
+if {[env_var_exists_and_non_empty ECO_LATE_CLOCK_MARGIN]} {
+    set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]]
+    set target [lindex $arrivals [expr {int(0.99 * [llength $arrivals])}]]
+    set limit [expr {$target + $::env(ECO_LATE_CLOCK_MARGIN)}]
+    set reach [expr {round(15 * $dbu)}]
+    puts "eco: 99th percentile of register clock arrival [format %.1f $target] ps"
+
+    # Leaf nets: clock nets driven by a buffer that clock registers
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set registers [leaf_registers $net]
+        if {[llength $registers] > 0} {
+            dict set leaves [$net getName] [list $net [$driver getInst] $registers]
+        }
+    }
+
+    dict for {name leaf} $leaves {
+        lassign $leaf net buffer registers
+        set latest [latest_arrival $registers]
+        if {$latest <= $limit} {
+            continue
+        }
+        set input [buffer_input $buffer]
+        set parent [$input getNet]
+        set root [clock_root $parent]
+        set input_arrival [get_property [pin_of $input] arrival_max_rise]
+        set through [expr {$latest - $input_arrival}]
+        lassign [$input getAvgXY] found x y
+
+        # The candidate that lands latest while still under the percentile
+        set best ""
+        set best_arrival 0
+        dict for {other other_leaf} $leaves {
+            lassign $other_leaf other_net other_buffer other_registers
+            if {$other_net eq $net || $other_net eq $parent || [clock_root $other_net] ne $root} {
+                continue
+            }
+            set nearest ""
+            set nearest_distance $reach
+            foreach iterm $other_registers {
+                lassign [$iterm getAvgXY] found other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $iterm
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest eq ""} {
+                continue
+            }
+            set estimate [expr {[get_property [pin_of $nearest] arrival_max_rise] + $through}]
+            if {$estimate <= $target && $estimate > $best_arrival} {
+                set best $other_net
+                set best_arrival $estimate
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        puts "eco: [$buffer getName] ([format %.1f $latest] ps) moves from [$parent getName] to [$best getName] (about [format %.1f $best_arrival] ps)"
+        incr moved_leaves
+    }
+
+    # Buffers left alone on a late parent
+    dict for {name leaf} $leaves {
+        lassign $leaf net buffer registers
+        if {[latest_arrival $registers] <= $limit} {
+            continue
+        }
+        set input [buffer_input $buffer]
+        set parent [$input getNet]
+        if {[llength [$parent getITerms]] != 2 || [$parent getBTerms] ne ""} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $parent
+            }
+        }
+        puts "eco: [$buffer getName] taken out, its loads join [$parent getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed_leaves
+    }
+}
+puts "eco: $moved_leaves late leaves moved, $removed_leaves taken out"
+
+# Memory clock pins on a leaf of their own
+#
+# A memory's clock pins load a leaf with 25 fF each. Where they sit at the
+# far end of a leaf's wire, the registers on the way see the slew of that
+# load through the wire: p17's leaf 13 gave 94.6 ps at TT against 60 on two
+# walker registers between its buffer and a directory memory. Where a
+# register on a leaf that also clocks a memory sees more than
+# ECO_MEMORY_LEAF_SLEW (ps, slow corner), the leaf's buffer is copied onto
+# the same input net beside the memory and takes over the memory's pins, so
+# the memory stays at the same depth of the tree.
+set cloned 0
+if {[env_var_exists_and_non_empty ECO_MEMORY_LEAF_SLEW]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set memory_pins {}
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend memory_pins $iterm
+            } elseif {[get_property [pin_of $iterm] is_register_clock]} {
+                set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+            }
+        }
+        if {[llength $memory_pins] == 0 || $worst <= $::env(ECO_MEMORY_LEAF_SLEW)} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set input [buffer_input $driver]
+        set name "eco${round}_memory_leaf_[$net getId]"
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        # Verilog keeps nets and instances in one name space
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy getFirstOutput] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $memory_pins {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set count [llength $memory_pins]
+        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $copy setPlacementStatus PLACED
+        puts "eco: [$net getName] ([format %.1f $worst] ps) gives $count memory pins to $name"
+        incr cloned
+    }
+}
 
 # Clock buffers on rail ends
 #
@@ -220,6 +463,50 @@ if {[env_var_exists_and_non_empty ECO_RAIL_NET]} {
     puts "eco: $moved clock buffers moved off rail ends"
 }
 
+# The odb edits above leave their nets' parasitics stale, which the
+# resizer refuses (EST-0104) unless they come from the global router.
+if {$keep_signal} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+    }
+}
+
+# Output ports
+#
+# repair_design leaves a port net alone once its driver is a large buffer:
+# on e9, scan_out[4] ran 200 um from a BUFx16f and reached 366 ps at SS.
+# An output port slower than ECO_PORT_SLEW (ps) gets a buffer halfway
+# between its driver and its pin.
+set port_buffers 0
+if {[env_var_exists_and_non_empty ECO_PORT_SLEW]} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set port [get_ports [$bterm getName]]
+        set slew [get_property $port slew_max]
+        if {$slew <= $::env(ECO_PORT_SLEW)} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set box [$bterm getBBox]
+        set x [expr {(($driver_x + ([$box xMin] + [$box xMax]) / 2) / 2.0) / $dbu}]
+        set y [expr {(($driver_y + ([$box yMin] + [$box yMax]) / 2) / 2.0) / $dbu}]
+        set name "eco${round}_port_[$net getId]"
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_PORT_BUFFER)] 0] -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name $name -net_name $name
+        puts "eco: [$bterm getName] ([format %.1f $slew] ps) buffered at [format {%.1f %.1f} $x $y]"
+        incr port_buffers
+    }
+}
+puts "eco: $port_buffers output ports buffered"
+
 # Slew, setup and hold
 #
 # A touched net's global-route estimate read 16 ps optimistic on p15's
@@ -236,11 +523,29 @@ if {$::env(ECO_MODE) eq "full"} {
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# With the wires kept, cells that the repair left alone are locked while the
+# new and resized ones are legalised, so that no routed cell moves.
+set locked {}
+if {$keep_signal} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Cells that are new, resized or moved
 set changed 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -251,6 +556,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    lappend changed_boxes [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -260,7 +566,59 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved"
 
-global_route -end_incremental
+# Nets whose pins changed, such as a leaf that gave its memory pins away
+set reconnected 0
+dict for {name pins} $net_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[lsort [lmap iterm [$net getITerms] {$iterm getId}]] ne $pins} {
+        odb::dbWire_destroy [$net getWire]
+        incr reconnected
+    }
+}
+puts "eco: wires removed from $reconnected nets whose pins changed"
+
+# Routing only the touched nets stopped on p15 with DRT-1231 (no access
+# point) on pins of cells beside changed ones. The signal nets of cells
+# within ECO_NEIGHBOUR_HALO (um) of a changed cell are routed again as well.
+# Their clock nets keep their wires unless ECO_NEIGHBOUR_CLOCK_NETS is set.
+# The partition's round 3 first routed them again too: a leaf buffer then
+# took 106 ps at FF, and 272 endpoints missed hold.
+set neighbour_clocks [expr {[env_var_exists_and_non_empty ECO_NEIGHBOUR_CLOCK_NETS] && $::env(ECO_NEIGHBOUR_CLOCK_NETS)}]
+if {$keep_signal && [env_var_exists_and_non_empty ECO_NEIGHBOUR_HALO]} {
+    set halo [expr {round($::env(ECO_NEIGHBOUR_HALO) * $dbu)}]
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach changed_box $changed_boxes {
+            if {[$box xMax] + $halo < [$changed_box xMin] || [$box xMin] - $halo > [$changed_box xMax]
+                || [$box yMax] + $halo < [$changed_box yMin] || [$box yMin] - $halo > [$changed_box yMax]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+                    && ($neighbour_clocks || [$net getSigType] ne "CLOCK")} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr neighbours
+                }
+            }
+            break
+        }
+    }
+    puts "eco: wires removed from $neighbours nets of neighbouring cells"
+}
+
+if {$keep_signal} {
+    global_route -allow_congestion -verbose
+} else {
+    global_route -end_incremental
+}
 report_state "after repair, on global-route estimates for the touched nets"
 
 # Route
@@ -271,7 +629,32 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# A pin left without an access point stops the router before it routes.
+# The nets of that pin's cell are then routed again too, and the router
+# starts over, up to ECO_ROUTE_ATTEMPTS times.
+set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+        break
+    }
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error $message
+    }
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance for $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: route attempt $attempt stopped at $pin_name, its cell's nets are routed again"
+}
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
 }

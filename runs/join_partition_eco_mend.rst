@@ -1,0 +1,40 @@
+Partition closure ECO round 3, routing only what it touches (p18, p19)
+======================================================================
+
+p17 passed setup and hold everywhere but left two open items: 2 walker registers of leaf 13 at 94.6 ps of clock slew at TT (limit 60 ps) and 13 walker and BIST pins at up to 359 ps of signal slew at SS (limit 320 ps). Its clock also spread from 282 to 416 ps at SS over the 5,567 register and memory clock pins, which sets most of the flat skew over both levels.
+
+Causes
+------
+
+Read on p17 with the sign-off's SPEF:
+
+- Leaf 13 (a BUFx24) drives 20 registers and both clock pins of directory memory 0, 25 fF each. The memory pins sit 11 um south of the buffer, and the two walker registers between them see the slew of that load through the wire (103.8 ps at SS, 94.6 ps at TT).
+- The latest registers were 8 walker ``compare_key`` flops under the two buffers that round 1 had split off leaf 44. Leaf 44's buffer sits at the far west end of its level-2 net, where its input slew is 161 ps, and one of the two split buffers stood 27 um east of it. They arrived at 390 and 416 ps, where the 99th percentile of all pins is 354 ps.
+- The signal slew misses were long nets with small drivers: a BUFx2 driving 82 um back west to four walker pins, and a BUFx3 driving 40 um to the BIST checkers of stores 0 and 1.
+
+Fix
+---
+
+A third round of ``flow/scripts/eco.tcl`` (``PARTITION_ECO_3_ARGS``) keeps every wire that it does not touch (``ECO_KEEP_SIGNAL_WIRES``), so that the rest of the block keeps p17's routing and extraction. Two new steps act on the clock:
+
+- A leaf that clocks a memory and whose registers see more than 80 ps of slew at SS gets a copy of its buffer on the same input net, placed by the memory, which takes over the memory's pins (``ECO_MEMORY_LEAF_SLEW``). The memory stays at the same depth of the tree.
+- A leaf buffer whose registers arrive more than 5 ps after the 99th percentile moves to the nearest leaf net of the same ungated branch that brings them under it, and a buffer left as the only load of its parent is taken out (``ECO_LATE_CLOCK_MARGIN``).
+
+Touched nets are estimated from placement, since the global router skips nets that still have wires, and are routed again afterwards. The signal nets of cells within 1 um of a changed cell are routed again as well, against the access-point failures (DRT-1231) of earlier incremental routes, and a route that still stops on one is started again with that cell's nets taken off (``ECO_ROUTE_ATTEMPTS``). Two problems of the session order were mended on the way: the resizer refused to run after the odb edits (EST-0104) until the parasitics were estimated again, and the constraints must be read after the SPEF, since the port budgets are measured when the SDC is read.
+
+The round's log on p17::
+
+    eco: 99th percentile of register clock arrival 354.2 ps
+    eco: eco1_leaf_4225_15461 (416.3 ps) moves from clknet_leaf_44_clk_regs to clknet_leaf_33_clk_regs (about 354.1 ps)
+    eco: eco1_leaf_4225_05460 taken out, its loads join clknet_leaf_44_clk_regs
+    eco: clknet_leaf_13_clk_regs (103.8 ps) gives 2 memory pins to eco3_memory_leaf_4265
+
+Run p18: neighbours' clock nets routed again
+--------------------------------------------
+
+The first run repaired slew 10% under the limit (9 nets, 5 buffers) and routed again the wires of 331 nets around 7 changed cells, clock nets among them. Detailed routing took 1 h 5 min and left no marker. The sign-off passed the clock checks (leaf 13 closed; only the stale pending row failed), but hold failed at FF on 272 endpoints, worst -27.0 ps into store 2's address::
+
+    fail hold/func/FF: -0.027046 ns (at least 0), u_walker/g_pending[2].stored_address[5]$_DFF_P_/QN to g_store[2].u_store_macro/u_macro/addr_in[5]; 272 of 12185 endpoints miss, by 4.431 ns in all
+    fail slew/func/SS: 11 pins over; worst u_walker/_6798_/B 0.3539 ns (at most 0.32), g_store[0].u_bist_check/_238_/B 0.3326 ns (at most 0.32)
+
+The level-2 tree net above leaf 24 (``clknet_2_3_0_clk_regs``) had been among the neighbours' nets. Routed again, its wire grew from 25.1 to 28.8 fF, and leaf 24's input arrived 31 ps later at FF (204.6 against 173.4 ps), so store 2, which leaf 24 clocks, captured late. The slew misses were nets that the repair had buffered on placement estimates: a rebuffered walker net of 79 um came out at 354 ps. The round now keeps the neighbours' clock nets (unless ``ECO_NEIGHBOUR_CLOCK_NETS`` is set) and repairs slew 30% under the limit. A second run with these settings routed clean in 1 h 24 min and was then lost: the script was edited while it ran, and OpenROAD, which reads a script as it goes, stopped on a stray brace before writing the database. Each round now runs from a copy of the script in its own folder.

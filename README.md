@@ -44,7 +44,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p17, two rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`, commit c572745, round 1 run with the equivalent script of commit 7e308c4) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e9, built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`, its GDS merged again with p17's, and signed off with p17's views (`runs/join_engine_top.rst`); e9 was first signed off with p16 inside, and that run's figures are kept in the record. `runs/signoff.csv` holds the records of the sign-off runs of p17 and e9. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 2c53d78 in 11 min 36 s; the commits after it change only this README.
+The partition figures are from run p17, two rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`, commit c572745, round 1 run with the equivalent script of commit 7e308c4) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e9, built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`, its GDS merged again with p17's, and signed off with p17's views (`runs/join_engine_top.rst`); e9 was first signed off with p16 inside, and that run's figures are kept in the record. `runs/signoff.csv` holds the records of the sign-off runs of p17 and e9. The scripts now add a third partition round and two rounds on the routed top, which keep every wire they do not touch (`runs/join_partition_eco_mend.rst`); the figures above stay those of p17 and e9 until those rounds have a sign-off run. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 2c53d78 in 11 min 36 s.
 
 ## RTL freeze
 
