@@ -138,12 +138,15 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 # split, rail ends, slew, setup, hold, signal nets routed again), each
 # followed by the flow's final report, in a folder of its own. Round 2
 # repairs against round 1's extraction, and the views, the sign-off and the
-# own checks read its result.
+# own checks read its result. Round 3 (make partition-eco-3) closes the
+# clock slew but misses setup, so it is not handed off, and round 4 (make
+# partition-eco-4) repairs that setup.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
 PARTITION_ECO_3 := $(PARTITION_BUILD)/eco_3
-PARTITION_FINAL := $(PARTITION_ECO_3)
+PARTITION_ECO_4 := $(PARTITION_BUILD)/eco_4
+PARTITION_FINAL := $(PARTITION_ECO_2)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
@@ -169,16 +172,19 @@ endef
 $(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO),full))
 $(eval $(call partition_eco_round,2,$(PARTITION_ECO),$(PARTITION_ECO_2),full,$(PARTITION_ECO_2_ARGS)))
 $(eval $(call partition_eco_round,3,$(PARTITION_ECO_2),$(PARTITION_ECO_3),full,$(PARTITION_ECO_3_ARGS)))
+$(eval $(call partition_eco_round,4,$(PARTITION_ECO_3),$(PARTITION_ECO_4),full,$(PARTITION_ECO_4_ARGS)))
 
 define partition_eco_gds
 $(1)/6_final.gds: $(1)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports do-gds
 	test -s $$@
 endef
-$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2) $(PARTITION_ECO_3),$(eval $(call partition_eco_gds,$(round))))
+$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2) $(PARTITION_ECO_3) $(PARTITION_ECO_4),$(eval $(call partition_eco_gds,$(round))))
 
-.PHONY: partition-eco
+.PHONY: partition-eco partition-eco-3 partition-eco-4
 partition-eco: $(PARTITION_FINAL)/6_final.gds
+partition-eco-3: $(PARTITION_ECO_3)/6_final.gds
+partition-eco-4: $(PARTITION_ECO_4)/6_final.gds
 
 # Views of the routed partition for the top, each corner in a session of its own
 PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views

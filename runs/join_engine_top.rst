@@ -178,3 +178,52 @@ The sign-off of e9 with p16 inside passed the RTL comparison (its only failure w
 Hold now fails at SS and TT and is met at FF. The 36 paths run from station 0's north merge buffer to the egress buffer, which hang on different branches of the tree below ``clock_north_2``. The worst one has 97 ps of data path (clock to output and one inverter), its launch clock arrives 605 ps early and its capture clock 728 ps late, and only 13.9 ps of that comes back as common path.
 
 Once p17 had passed its own timing, e9's GDS was merged again with p17's and the top was signed off once more with p17's views (latency 253 ps against p16's 251). The top's own figures did not move: setup -0.9 ps on the same 4 endpoints, hold -20.6 ps at SS on the same 36, and ``scan_out[4]`` at 366 ps.
+
+Run e10: closure ECO round on the routed top
+--------------------------------------------
+
+e10 is one round of ``flow/scripts/eco.tcl`` on e9 as routed (settings in ``flow/engine/eco.mk``), which keeps the tree and every wire that it does not touch. Its first two tries stopped early. Read before the SPEF, the SDC measured the port budgets from an unannotated tree, and the repair saw 902 hold misses that sign-off does not see, the worst at registers behind the input ports; the constraints are now read after the parasitics. ``repair_design`` also left ``scan_out[4]`` alone, whose BUFx16f stood 197 um from its pin, so an output port slower than 288 ps now gets a buffer halfway along. The round's log::
+
+    eco: before
+    worst slack max 3.8
+    worst slack min -20.6
+    eco: scan_out[4] (124.9 ps) buffered at 98.8 138.8
+    [INFO RSZ-0094] Found 7 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 57 hold buffers.
+    eco: 61 cells new, resized or moved
+    eco: wires removed from 2206 nets of neighbouring cells
+
+The slew printed for ``scan_out[4]`` is the one after the buffer went in (the script now prints the one before, 365.9 ps). The 8 ps setup margin allows for the flow's extraction, which read the ``m_axis_tready`` paths at +3.8 ps where sign-off read -0.9 ps. Detailed routing of the touched nets took 1 h 4 min, with 9,421 violations after the first pass and none at the end.
+
+A second round (e11) on e10 repaired slew 30% under the limit to reach the one pin that e10 left, which gave 147 buffers on 138 nets and 160 changed cells, with the wires of 5,387 neighbours' nets taken off. Detailed routing left 24,778 violations after its first pass and stopped in its third iteration, about 1 h 10 min in::
+
+    [ERROR DRT-1231] Pin u_hash/g_crc\[1\].u_crc/_598_/A does not have access point
+
+The script's retry did not act, because the error that reaches Tcl carries only its code, and the pin is named only in the log. It now reads the pin from the round's log. e11 was not run again in this session, so e10 is the top's result.
+
+e10's GDS was merged with p17's, and it was signed off with p17's views after the partition's own run had been repeated. SIGNOFF OPEN with 27 checks passed: setup and hold in every mode and corner (54 of 54 items), clock slew (41.1 ps), port skew, IR drop (VDD 1.23%, VDD_JN 1.58%, VSS 1.24%), DRC, LVS, routing, equivalence, the RTL comparison, the benches, mutants (28 of 30, 18 of 20) and coverage (99.8% and 99.7%). Open::
+
+    fail slew/func/SS: 1 pins over; worst u_egress/m_axis_tdata[154]$_SDFF_PN0_/D 0.3301 ns (at most 0.32)
+    fail join_partition: build/signoff/join_partition/report.json says OPEN
+
+The slow pin ends a 94 um net from a BUFx2 (``place11262``) at x = 98 um to the egress register at x = 4 um. In e9 it was under the limit, since the check listed only ``scan_out[4]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Signal slew pins
+     - Insertion / skew (ps, check-clock)
+   * - e9 with p17
+     - -0.9 (4 endpoints)
+     - -20.6 at SS (36)
+     - 1 (``scan_out[4]``, 366 ps)
+     - 790.2 / 135.3
+   * - e10 with p17
+     - +7.0
+     - +4.4
+     - 1 (330 ps)
+     - 794.6 / 135.4

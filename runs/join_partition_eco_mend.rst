@@ -38,3 +38,45 @@ The first run repaired slew 10% under the limit (9 nets, 5 buffers) and routed a
     fail slew/func/SS: 11 pins over; worst u_walker/_6798_/B 0.3539 ns (at most 0.32), g_store[0].u_bist_check/_238_/B 0.3326 ns (at most 0.32)
 
 The level-2 tree net above leaf 24 (``clknet_2_3_0_clk_regs``) had been among the neighbours' nets. Routed again, its wire grew from 25.1 to 28.8 fF, and leaf 24's input arrived 31 ps later at FF (204.6 against 173.4 ps), so store 2, which leaf 24 clocks, captured late. The slew misses were nets that the repair had buffered on placement estimates: a rebuffered walker net of 79 um came out at 354 ps. The round now keeps the neighbours' clock nets (unless ``ECO_NEIGHBOUR_CLOCK_NETS`` is set) and repairs slew 30% under the limit. A second run with these settings routed clean in 1 h 24 min and was then lost: the script was edited while it ran, and OpenROAD, which reads a script as it goes, stopped on a stray brace before writing the database. Each round now runs from a copy of the script in its own folder.
+
+Run p19: neighbours' clock nets kept
+------------------------------------
+
+p19 is the round as it now stands, run on p17 from a copy of the script. The repair buffered 80 nets (41 buffers) against the 30% slew margin and added 2 hold buffers, and the signal nets of 1,537 neighbours were routed again with their clock nets left alone. Detailed routing took 1 h 12 min (9,089 violations after the first pass, none at the end).
+
+The sign-off of p19 passed hold in every mode and corner and the clock checks, and cut signal slew to 1 pin at 322.2 ps, but setup at SS in func failed on 10 endpoints::
+
+    fail setup/func/SS: -0.024496 ns (at least 0), u_walker/read_address[0]$_DFFE_PP_/QN to g_store[1].u_store_macro/u_macro/we_in; 10 of 12185 endpoints miss, by 0.05434 ns in all
+    fail slew/func/SS: 1 pins over; worst u_walker/_6905_/A2 0.3222 ns (at most 0.32)
+
+The failing paths run from the walker's read address through its pair logic to store 1's write enable, and pass through several of the buffers that the slew repair placed on estimates. The round's setup check ran on placement estimates for those nets and found nothing to repair. The clock spread over the 5,567 register and memory clock pins fell from 282.1 to 416.3 ps in p17 to 282.5 to 359.6 ps at SS.
+
+p17 stays the hand-off, since setup counts for more than slew. Round 4 (``make partition-eco-4``) repairs setup on p19 with a 15 ps margin and the same kept wires. It had not finished when these figures were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold
+     - Clock slew at TT
+     - Signal slew at SS
+     - Clock spread at SS (ps)
+   * - p17, round 2 (hand-off)
+     - met (+9.3)
+     - met (+10.2)
+     - 94.6 ps, 2 pins
+     - 359 ps, 13 pins
+     - 282.1 to 416.3
+   * - p18, round 3 with neighbours' clocks routed again
+     - met
+     - -27.0 ps at FF (272)
+     - met
+     - 354 ps, 11 pins
+     - 282.1 to 390.5 (flow's SPEF)
+   * - p19, round 3
+     - -24.5 ps (10)
+     - met
+     - met
+     - 322 ps, 1 pin
+     - 282.5 to 359.6

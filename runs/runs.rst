@@ -276,3 +276,43 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 router markers, DRC and LVS pass
      - 40,221 synthesised, 52,580 placed in the spine
      - ``join_engine_top.rst``
+   * - p18
+     - ``join_partition``, closure ECO round 3 on p17 with untouched wires kept: memory clock pins on a copy of their leaf buffer, late leaf moved, slew 10% under the limit; neighbours' clock nets routed again
+     - GDS, sign-off
+     - met
+     - 0
+     - -27.0 at FF (272 endpoints)
+     - 0 (global route of touched nets)
+     - 0 router markers, DRC and LVS pass
+     - 6 cells more than p17
+     - ``join_partition_eco_mend.rst``
+   * - p19
+     - ``join_partition``, round 3 as committed: neighbours' clock nets kept, slew 30% under the limit; not handed off
+     - GDS, sign-off
+     - -24.5
+     - -54
+     - met
+     - 0 (global route of touched nets)
+     - 0 router markers, LVS pass
+     - 43 cells more than p17
+     - ``join_partition_eco_mend.rst``
+   * - e10
+     - ``join_engine``, closure ECO round 1 on e9 with untouched wires kept: constraints read after the SPEF, ``scan_out[4]`` buffered, 8 ps setup and 5 ps hold margin; signed off with p17
+     - GDS, sign-off
+     - met
+     - 0
+     - met
+     - 0 (global route of touched nets)
+     - 0 router markers
+     - 58 cells more than e9
+     - ``join_engine_top.rst``
+   * - e11
+     - ``join_engine``, ECO round 2 on e10 (slew 30% under the limit, 147 buffers); stopped in detailed routing with DRT-1231
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0 (global route of touched nets)
+     - not reached
+     - 160 cells changed on e10
+     - ``join_engine_top.rst``

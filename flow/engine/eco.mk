@@ -15,13 +15,7 @@ ENGINE_ECO_ARGS += ECO_PORT_SLEW=288 ECO_PORT_BUFFER=BUFx12f_ASAP7_75t_R
 ENGINE_ECO_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
 
 # The top's run (e10) routed the clock nets of neighbouring cells again as
-# well, and its hold held (+5.3 ps at SS, +5.1 ps at FF on the flow's
-# extraction), so it keeps that setting.
+# well, and its sign-off met hold in every mode and corner (+4.4 ps at
+# worst), so it keeps that setting.
 ENGINE_ECO_ARGS += ECO_NEIGHBOUR_CLOCK_NETS=1
 
-# Round 2 mends the one slew miss that round 1 left (a 94 um net to an egress
-# register, 330 ps at SS): new nets are estimated from placement, so slew is
-# repaired 30% under the limit, and no setup margin is added.
-ENGINE_ECO_2_ARGS := ECO_MODE=full ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_SIGNAL_WIRES=1
-ENGINE_ECO_2_ARGS += ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_PORT_SLEW=288 ECO_PORT_BUFFER=BUFx12f_ASAP7_75t_R
-ENGINE_ECO_2_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4

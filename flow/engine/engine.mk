@@ -103,8 +103,7 @@ $(ENGINE_STAMPS)/final: $(ENGINE_STAMPS)/final.inputs $(ENGINE_STAMPS)/route
 # and the own checks read it.
 include flow/engine/eco.mk
 ENGINE_ECO := $(ENGINE_BUILD)/eco
-ENGINE_ECO_2 := $(ENGINE_BUILD)/eco_2
-ENGINE_FINAL_DIR := $(ENGINE_ECO_2)
+ENGINE_FINAL_DIR := $(ENGINE_ECO)
 
 # Round $(1) reads the final database in $(2), after $(3), and writes to $(4) with the settings $(5). The script runs
 # from a copy, as in the partition's rounds.
@@ -123,7 +122,6 @@ $(4)/6_final.odb: $(3) flow/scripts/eco.tcl flow/engine/eco.mk
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(4) LOG_DIR=$(CURDIR)/$(4)/logs REPORTS_DIR=$(CURDIR)/$(4)/reports do-6_report
 endef
 $(eval $(call engine_eco_round,1,$(ENGINE_RESULTS),$(ENGINE_STAMPS)/final,$(ENGINE_ECO),$(ENGINE_ECO_ARGS)))
-$(eval $(call engine_eco_round,2,$(ENGINE_ECO),$(ENGINE_ECO)/6_final.odb,$(ENGINE_ECO_2),$(ENGINE_ECO_2_ARGS)))
 
 $(ENGINE_FINAL_DIR)/6_final.gds: $(ENGINE_FINAL_DIR)/6_final.odb $(ENGINE_PARTITION_GDS)
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR) LOG_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR)/logs \

@@ -34,3 +34,8 @@ PARTITION_ECO_3_ARGS += ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR_HALO=
 # limit, a rebuffered 79 um walker net still came out at 354 ps at SS once
 # routed, so slew is repaired 30% under it.
 PARTITION_ECO_3_ARGS += ECO_SLEW_MARGIN=30
+
+# Round 4 repairs setup on round 3's result, which misses it by 24.5 ps at SS
+# on the walker's read-address paths into store 1 (p19).
+PARTITION_ECO_4_ARGS := ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_SIGNAL_WIRES=1 ECO_SDC_FIRST=0
+PARTITION_ECO_4_ARGS += ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4

@@ -584,8 +584,8 @@ puts "eco: wires removed from $reconnected nets whose pins changed"
 # point) on pins of cells beside changed ones. The signal nets of cells
 # within ECO_NEIGHBOUR_HALO (um) of a changed cell are routed again as well.
 # Their clock nets keep their wires unless ECO_NEIGHBOUR_CLOCK_NETS is set.
-# The partition's round 3 first routed them again too: a leaf buffer then
-# took 106 ps at FF, and 272 endpoints missed hold.
+# The partition's round 3 first routed them again too: a level-2 tree net
+# then brought its leaves 31 ps later at FF, and 272 endpoints missed hold.
 set neighbour_clocks [expr {[env_var_exists_and_non_empty ECO_NEIGHBOUR_CLOCK_NETS] && $::env(ECO_NEIGHBOUR_CLOCK_NETS)}]
 if {$keep_signal && [env_var_exists_and_non_empty ECO_NEIGHBOUR_HALO]} {
     set halo [expr {round($::env(ECO_NEIGHBOUR_HALO) * $dbu)}]
@@ -629,15 +629,24 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-# A pin left without an access point stops the router before it routes.
-# The nets of that pin's cell are then routed again too, and the router
-# starts over, up to ECO_ROUTE_ATTEMPTS times.
+# A pin left without an access point stops the router, in its first steps
+# or in a later iteration. The nets of that pin's cell are then routed again
+# too, and the router starts over, up to ECO_ROUTE_ATTEMPTS times.
 set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
     }
-    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    # The error carries only its code, and the pin is named in the log
+    set pin_name ""
+    if {[string match *DRT-1231* $message] && [file readable $::env(LOG_DIR)/eco.log]} {
+        set log [open $::env(LOG_DIR)/eco.log]
+        foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+            set pin_name $name
+        }
+        close $log
+    }
+    if {$attempt >= $attempts || $pin_name eq ""} {
         error $message
     }
     set inst [$block findInst [file dirname $pin_name]]
