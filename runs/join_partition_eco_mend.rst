@@ -49,7 +49,11 @@ The sign-off of p19 passed hold in every mode and corner and the clock checks, a
     fail setup/func/SS: -0.024496 ns (at least 0), u_walker/read_address[0]$_DFFE_PP_/QN to g_store[1].u_store_macro/u_macro/we_in; 10 of 12185 endpoints miss, by 0.05434 ns in all
     fail slew/func/SS: 1 pins over; worst u_walker/_6905_/A2 0.3222 ns (at most 0.32)
 
-The failing paths run from the walker's read address through its pair logic to store 1's write enable, and pass through several of the buffers that the slew repair placed on estimates. The round's setup check ran on placement estimates for those nets and found nothing to repair. The clock spread over the 5,567 register and memory clock pins fell from 282.1 to 416.3 ps in p17 to 282.5 to 359.6 ps at SS.
+The failing paths run from the walker's read address through its pair logic to store 1's write enable, and pass through several of the buffers that the slew repair placed on estimates. The round's setup check ran on placement estimates for those nets and found nothing to repair. The clock spread over the 5,567 register and memory clock pins fell from 282.1 to 416.3 ps in p17 to 282.5 to 359.6 ps at SS. With p19's netlist and SPEF in every instance of e10, ``make check-clock`` read 745.3 ps of insertion and 89.4 ps of skew over all 57,466 ``clk`` sinks (794.6 and 135.4 ps with p17), so the skew target is met once a round on p19 also meets setup::
+
+    partition registers     44488      609.4      688.4      737.8
+    all                     57466      607.4      696.8      745.3
+    insertion delay 745.3 ps (at most 600), skew 89.4 ps (at most 100)
 
 p17 stays the hand-off, since setup counts for more than slew. Round 4 (``make partition-eco-4``) repairs setup on p19 with a 15 ps margin and the same kept wires. It had not finished when these figures were written.
 

@@ -27,8 +27,8 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 | Top clock slew at TT | at most 60 ps | met (41.1 ps) | e10 with p17 sign-off |
 | Top signal slew at SS | at most 320 ps | 330 ps on 1 pin (`u_egress/m_axis_tdata[154]` D); e9 366 ps on `scan_out[4]`, e8 375 ps on 7 pins | e10 with p17 sign-off |
 | Top DRC, LVS, router markers | none | none | e10 with p17 sign-off |
-| Clock insertion delay | at most 600 ps | 794.6 ps late arrival over all 57,466 `clk` sinks; e9 790.2 ps, e8 806.9 ps | e10 with p17, `make check-clock` |
-| Clock skew | at most 100 ps | 135.4 ps (607.4 to 742.9 ps); e9 135.3 ps, e8 150.5 ps; p19's own spread is 57 ps narrower than p17's | e10 with p17, `make check-clock` |
+| Clock insertion delay | at most 600 ps | 794.6 ps late arrival over all 57,466 `clk` sinks; 745.3 ps with p19 inside, e9 790.2 ps, e8 806.9 ps | e10 with p17 and with p19, `make check-clock` |
+| Clock skew | at most 100 ps | 135.4 ps (607.4 to 742.9 ps); 89.4 ps with p19 inside (not handed off), e9 135.3 ps, e8 150.5 ps | e10 with p17 and with p19, `make check-clock` |
 | Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (2.4% at workload, top share 1.6%) | top 1.23% VDD, 1.58% VDD_JN, 1.24% VSS (e6: 3.27%, 3.34%, 3.62%); VDD_JN at a partition, top and own drop added, 1.68% to 2.13% | e10 with p17 sign-off, `make check-ir-sum` |
 | Power-off acceptance | no unknown, joins match | pass (0 of 13,083 spine flops went unknown, 3 batches matched the reference after power-up) | e10 with p17 |
 | Scan shift through every chain | pass | pass: 16 top chains (231,228 bits), 2 partition chains (22,372 bits) | e10 with p17 |
@@ -44,7 +44,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p17, two rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`, commit c572745, round 1 run with the equivalent script of commit 7e308c4) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e10, one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch; e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e10's GDS was merged with p17's, and it was signed off with p17's views (`runs/join_engine_top.rst`). The third partition round (p19, `make partition-eco-3`) and its first try are recorded in `runs/join_partition_eco_mend.rst`. The scripts are those of this commit, except that e10 and p19 ran an ECO script that differs from it only in comments, messages and the way a route that stops on an access point is retried. `runs/signoff.csv` holds the records of the sign-off runs of p17 and e10. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit a81cfab in 12 min 58 s; the commit after it changes only this README.
+The partition figures are from run p17, two rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`, commit c572745, round 1 run with the equivalent script of commit 7e308c4) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e10, one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch; e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e10's GDS was merged with p17's, and it was signed off with p17's views (`runs/join_engine_top.rst`). The third partition round (p19, `make partition-eco-3`) and its first try are recorded in `runs/join_partition_eco_mend.rst`. The scripts are those of this commit, except that e10 and p19 ran an ECO script that differs from it only in comments, messages and the way a route that stops on an access point is retried. `runs/signoff.csv` holds the records of the sign-off runs of p17 and e10. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit a81cfab in 12 min 58 s; the commits after it change only this README and the run records.
 
 ## RTL freeze
 
@@ -57,7 +57,7 @@ Closed: the specification and interface (`doc/`), the design review table with i
 Open (figures in `signoff/pending`):
 - Partition clock slew of 94.6 ps on 2 pins of one walker leaf that also clocks a directory memory, and signal slew on 13 walker and BIST pins (359 ps). Round 3 (p19) gave the memory its own copy of the leaf buffer and closed the clock slew, left 1 pin at 322 ps, but its slew repair on placement estimates cost 24.5 ps of setup on 10 walker paths into store 1. Round 4 (`make partition-eco-4`), which repairs that setup on p19 with the other wires kept, was started and has no result in this commit.
 - Top signal slew on 1 pin (330 ps at SS), a 94 um net from a BUFx2 to an egress register. A second top round repaired it with 147 buffers and stopped in detailed routing on an access point (DRT-1231), before the script's retry could read the pin from its log.
-- Clock insertion delay and skew over both levels: the partitions' own trees take about 250 ps against the plan's 180 ps, and the top reaches their pins in about 470 ps, so over all 57,466 `clk` sinks the late arrival is 794.6 ps and the sinks spread from 607.4 ps (the reset synchroniser, clocked 60 ps early on purpose) to 742.9 ps, 135.4 ps of skew. In p19 the late-leaf move brought the partition's own spread at SS from 282.1 to 416.3 ps down to 282.5 to 359.6 ps; `make check-clock` has not been run with p19 inside.
+- Clock insertion delay and skew over both levels: the partitions' own trees take about 250 ps against the plan's 180 ps, and the top reaches their pins in about 470 ps, so over all 57,466 `clk` sinks the late arrival is 794.6 ps and the sinks spread from 607.4 ps (the reset synchroniser, clocked 60 ps early on purpose) to 742.9 ps, 135.4 ps of skew. In p19 the late-leaf move brought the partition's own spread at SS from 282.1 to 416.3 ps down to 282.5 to 359.6 ps, and `make check-clock` on e10 with p19 in every instance read 745.3 ps of insertion and 89.4 ps of skew, within the limit. Skew closes with the hand-off once a round on p19 meets setup.
 - Own flat timing reads shift hold at SS below zero by less than 0.05 ps on one input path that the sign-off command passes.
 - The top's `levels` check follows the partition's run.
 
