@@ -227,3 +227,17 @@ The slow pin ends a 94 um net from a BUFx2 (``place11262``) at x = 98 um to the 
      - +4.4
      - 1 (330 ps)
      - 794.6 / 135.4
+
+Run e12: SLVT twins for two slow drivers
+----------------------------------------
+
+e12 is e10 with a stage after the round (``flow/engine/slew_swap.tcl``, ``make engine-eco``) that swaps the driver of every net slower than 310 ps at SS for its SLVT twin. The twin has the same footprint and pins, so no wire changes, and the stage makes only the extraction and the GDS again::
+
+    slew swap: place15690 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, 317.5 to 304.4 ps
+    slew swap: place11262 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, 330.1 to 312.4 ps
+
+The sign-off of e12 with p17 inside met slew, capacitance and port buffers in every mode and corner (the electrical check's only failure was the stale pending row), and setup and hold in every mode and corner (54 of 54 items). It also passed DRC, LVS, IR drop (unchanged), routing, the benches, mutants (28 of 30, 18 of 20) and coverage: 27 checks in all. The top is then open only on ``levels``, which follows the partition::
+
+    SIGNOFF FAIL join_engine (not signed off): 27 passed; failed: electrical; open: levels
+
+The own scripts check-slvt, check-clock and flat-timing, run again on e12 with p17, gave e10's figures (SLVT 16.2% in all, skew 135.4 ps, shift hold at SS below zero by less than 0.05 ps on one input path).

@@ -55,7 +55,28 @@ The failing paths run from the walker's read address through its pair logic to s
     all                     57466      607.4      696.8      745.3
     insertion delay 745.3 ps (at most 600), skew 89.4 ps (at most 100)
 
-p17 stays the hand-off, since setup counts for more than slew. Round 4 (``make partition-eco-4``) repairs setup on p19 with a 15 ps margin and the same kept wires. It had not finished when these figures were written.
+p17 stayed the hand-off, since setup counts for more than slew.
+
+Run p20: setup repaired on p19
+------------------------------
+
+Round 4 (``PARTITION_ECO_4_ARGS``, ``make partition-eco-4``) repairs setup on p19 with a 15 ps margin and the other wires kept. It read p19 as p19's sign-off did, resized 9 cells, swapped the pins of 2 and added 2 hold buffers, and moved one clock buffer off a rail end::
+
+    eco: before
+    worst slack max -24.5
+    worst slack min 2.5
+    eco: 1 clock buffers moved off rail ends
+    [INFO RSZ-0094] Found 36 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 9 instances: 2 up, 0 up match, 0 down, 7 VT
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    eco: 8 cells new, resized or moved
+
+Detailed routing took 59 min (3,029 violations after the first pass, none at the end). The sign-off of p20, run into a folder of its own with p17's pending rows still in place, passed 27 checks: setup and hold in every mode and corner (36 of 36), slew and capacitance (worst 314.4 ps at SS on a walker pin), the clock checks (leaf 13 closed), IR drop (0.70% on VDD, at the memory leaf's new buffer, against p17's 0.56% and the partition's 0.8% share), DRC, LVS, routing, equivalence, the benches and mutants. Its only failures were the two pending rows of p17, under which nothing fails any more::
+
+    fail pending/*: nothing fails under the pending row join_partition:clocks: remove the row
+    fail pending/*: nothing fails under the pending row join_partition:electrical: remove the row
+
+With p20's netlist and SPEF in every instance of the top (e12), ``make check-clock`` read 745.3 ps of insertion and 89.4 ps of skew. p20 is not yet the hand-off: the top must first be signed off with its views and GDS, and its own sign-off run again without those rows.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +105,9 @@ p17 stays the hand-off, since setup counts for more than slew. Round 4 (``make p
      - met
      - 322 ps, 1 pin
      - 282.5 to 359.6
+   * - p20, round 4
+     - met
+     - met
+     - met
+     - met
+     - 282.9 to 361.5

@@ -293,8 +293,18 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - -54
      - met
      - 0 (global route of touched nets)
-     - 0 router markers, LVS pass
+     - 0 router markers, DRC and LVS pass
      - 43 cells more than p17
+     - ``join_partition_eco_mend.rst``
+   * - p20
+     - ``join_partition``, closure ECO round 4 on p19: setup repaired with a 15 ps margin, untouched wires kept; not handed off yet
+     - GDS, sign-off
+     - met
+     - 0
+     - met
+     - 0 (global route of touched nets)
+     - 0 router markers, DRC and LVS pass
+     - 45 cells more than p17
      - ``join_partition_eco_mend.rst``
    * - e10
      - ``join_engine``, closure ECO round 1 on e9 with untouched wires kept: constraints read after the SPEF, ``scan_out[4]`` buffered, 8 ps setup and 5 ps hold margin; signed off with p17
@@ -315,4 +325,14 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (global route of touched nets)
      - not reached
      - 160 cells changed on e10
+     - ``join_engine_top.rst``
+   * - e12
+     - ``join_engine``, e10 with the drivers of two nets slower than 310 ps at SS swapped for their SLVT twins (no wire changed); signed off with p17
+     - GDS, sign-off
+     - met
+     - 0
+     - met
+     - 0 (no routing)
+     - 0 router markers, DRC and LVS pass
+     - same cells as e10
      - ``join_engine_top.rst``

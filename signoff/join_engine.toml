@@ -6,8 +6,8 @@ partition_views = "build/join_partition/views"
 
 [files]
 synth = "build/join_engine/results/asap7/join_engine/base/1_2_yosys.v"
-odb = "build/join_engine/eco/6_final.odb"
-gds = "build/join_engine/eco/6_final.gds"
+odb = "build/join_engine/swap/6_final.odb"
+gds = "build/join_engine/swap/6_final.gds"
 
 # The hardened partition, by the views of its own build
 [[macro]]

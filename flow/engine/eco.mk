@@ -19,3 +19,7 @@ ENGINE_ECO_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
 # worst), so it keeps that setting.
 ENGINE_ECO_ARGS += ECO_NEIGHBOUR_CLOCK_NETS=1
 
+
+# After the round, drivers of nets slower than 310 ps at SS take their SLVT
+# twin. On e10 that took u_egress/m_axis_tdata[154] from 330 to 312 ps.
+ENGINE_SWAP_SLEW := 310

@@ -103,7 +103,8 @@ $(ENGINE_STAMPS)/final: $(ENGINE_STAMPS)/final.inputs $(ENGINE_STAMPS)/route
 # and the own checks read it.
 include flow/engine/eco.mk
 ENGINE_ECO := $(ENGINE_BUILD)/eco
-ENGINE_FINAL_DIR := $(ENGINE_ECO)
+ENGINE_SWAP := $(ENGINE_BUILD)/swap
+ENGINE_FINAL_DIR := $(ENGINE_SWAP)
 
 # Round $(1) reads the final database in $(2), after $(3), and writes to $(4) with the settings $(5). The script runs
 # from a copy, as in the partition's rounds.
@@ -122,6 +123,23 @@ $(4)/6_final.odb: $(3) flow/scripts/eco.tcl flow/engine/eco.mk
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(4) LOG_DIR=$(CURDIR)/$(4)/logs REPORTS_DIR=$(CURDIR)/$(4)/reports do-6_report
 endef
 $(eval $(call engine_eco_round,1,$(ENGINE_RESULTS),$(ENGINE_STAMPS)/final,$(ENGINE_ECO),$(ENGINE_ECO_ARGS)))
+
+# Drivers of pins that the round left slow get their SLVT twin, which changes no wire (slew_swap.tcl)
+$(ENGINE_SWAP)/6_final.odb: $(ENGINE_ECO)/6_final.odb flow/engine/slew_swap.tcl flow/engine/eco.mk
+	rm -rf $(ENGINE_SWAP)
+	mkdir -p $(ENGINE_SWAP)
+	cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_SWAP)/6_1_fill.sdc
+	cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_SWAP)/6_final.sdc
+	cp $(ENGINE_ECO)/scan_chains.txt $(ENGINE_SWAP)/scan_chains.txt
+	cp flow/engine/slew_swap.tcl $(ENGINE_SWAP)/slew_swap.tcl
+	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_SWAP) LOG_DIR=$(CURDIR)/$(ENGINE_SWAP)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(ENGINE_SWAP)/reports SWAP_SLEW=$(ENGINE_SWAP_SLEW) \
+	  SWAP_INPUT_ODB=$(CURDIR)/$(ENGINE_ECO)/6_final.odb SWAP_INPUT_SPEF=$(CURDIR)/$(ENGINE_ECO)/6_final.spef \
+	  SWAP_SDC=$(CURDIR)/flow/sdc/join_engine.sdc run RUN_SCRIPT=$(CURDIR)/$(ENGINE_SWAP)/slew_swap.tcl \
+	  RUN_LOG_NAME_STEM=slew_swap
+	test -s $(ENGINE_SWAP)/6_1_fill.odb
+	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_SWAP) LOG_DIR=$(CURDIR)/$(ENGINE_SWAP)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(ENGINE_SWAP)/reports do-6_report
 
 $(ENGINE_FINAL_DIR)/6_final.gds: $(ENGINE_FINAL_DIR)/6_final.odb $(ENGINE_PARTITION_GDS)
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR) LOG_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR)/logs \
