@@ -44,7 +44,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p17, two rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`, commit c572745, round 1 run with the equivalent script of commit 7e308c4) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch; e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. The GDS of e10 and of e12 was merged with p17's, and both were signed off with p17's views (`runs/join_engine_top.rst`). The own scripts ran on e10, and check-slvt, check-clock and flat-timing again on e12 with the same figures. The third and fourth partition rounds (p19 and p20, `make partition-eco-3` and `partition-eco-4`) and the first try of the third are recorded in `runs/join_partition_eco_mend.rst`. The scripts are those of this commit, except that e10 and p19 ran an ECO script that differs from it only in comments, messages and the way a route that stops on an access point is retried. `runs/signoff.csv` holds the records of the sign-off runs of p17 and e10. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit a81cfab in 12 min 58 s; the commits after it add the fourth partition round and the top's SLVT swap stage, which CI does not run, and change this README, the run records and `signoff/`. CI at commit b4936b6 is running as this is written.
+The partition figures are from run p17, two rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`, commit c572745, round 1 run with the equivalent script of commit 7e308c4) on p15, which was built from synthesis with the scripts of commit 57f7ff1 (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch; e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. The GDS of e10 and of e12 was merged with p17's, and both were signed off with p17's views (`runs/join_engine_top.rst`). The own scripts ran on e10, and check-slvt, check-clock and flat-timing again on e12 with the same figures. The third and fourth partition rounds (p19 and p20, `make partition-eco-3` and `partition-eco-4`) and the first try of the third are recorded in `runs/join_partition_eco_mend.rst`. The scripts are those of this commit, except that e10 and p19 ran an ECO script that differs from it only in comments, messages and the way a route that stops on an access point is retried. `runs/signoff.csv` holds the records of the sign-off runs of p17 and e10. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b4936b6 in 11 min 44 s (and at a81cfab in 12 min 58 s); the commits after it change only this README.
 
 ## RTL freeze
 
