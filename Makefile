@@ -137,16 +137,16 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 # Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl (leaf
 # split, rail ends, slew, setup, hold, signal nets routed again), each
 # followed by the flow's final report, in a folder of its own. Round 2
-# repairs against round 1's extraction, and the views, the sign-off and the
-# own checks read its result. Round 3 (make partition-eco-3) closes the
-# clock slew but misses setup, so it is not handed off, and round 4 (make
-# partition-eco-4) repairs that setup.
+# repairs against round 1's extraction. Round 3 (make partition-eco-3)
+# closes the clock slew but misses setup, and round 4 (make partition-eco-4)
+# repairs that setup: the views, the sign-off and the own checks read
+# round 4's result.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
 PARTITION_ECO_3 := $(PARTITION_BUILD)/eco_3
 PARTITION_ECO_4 := $(PARTITION_BUILD)/eco_4
-PARTITION_FINAL := $(PARTITION_ECO_2)
+PARTITION_FINAL := $(PARTITION_ECO_4)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
