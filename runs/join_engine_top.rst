@@ -241,3 +241,76 @@ The sign-off of e12 with p17 inside met slew, capacitance and port buffers in ev
     SIGNOFF FAIL join_engine (not signed off): 27 passed; failed: electrical; open: levels
 
 The own scripts check-slvt, check-clock and flat-timing, run again on e12 with p17, gave e10's figures (SLVT 16.2% in all, skew 135.4 ps, shift hold at SS below zero by less than 0.05 ps on one input path).
+
+e12 with p20 inside
+-------------------
+
+Once p20 became the partition's hand-off, e12's GDS was merged again with p20's layout, and the top was signed off with p20's views (mean late clock arrival 254 ps, p17's 253 ps). The first run passed 28 checks and failed only on the stale ``join_engine:levels`` row::
+
+    fail pending/*: nothing fails under the pending row join_engine:levels: remove the row
+
+With the row removed, the run was repeated::
+
+    PASS  slack        54 of 54 items passed, 716 s
+    PASS  electrical   19 of 19 items passed, 714 s
+    PASS  clocks       21 of 21 items passed, 1550 s
+    PASS  drc          3 of 3 items passed, 3778 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS join_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +7.0 ps at SS and hold +4.4 ps at worst (shift at FF), as with p17, so the top's paths to and from the partitions did not move. IR drop is unchanged (VDD 1.23%, VDD_JN 1.58%, VSS 1.24%).
+
+The own scripts then ran on e12 with p20's netlist and SPEF in every instance. Flat timing passed in every mode at SS and FF, and the input path that missed shift hold with p17 inside now reads +0.7 ps, because the port budget counts from the mean clock arrival, which moved with p20's tree. The IR sum reads 1.82% to 2.27% against 2.4%, with the partition's own drop at 0.70% (p17 0.56%). Scan shift (16 top chains, 231,228 bits, and 2 partition chains, 22,372 bits), four-state reset and power-off (0 of 13,083 spine flops unknown, 3 batches matched after power-up) passed. check-clock read 89.4 ps of skew, within the limit, and 745.3 ps of insertion against 600.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own script (e12)
+     - with p17
+     - with p20
+   * - Flat timing, worst hold (ps)
+     - below zero by under 0.05 (shift, SS)
+     - +0.7 (shift, SS)
+   * - Flat timing, worst setup at SS (ps)
+     - +7.0
+     - +7.0
+   * - Insertion / skew (ps)
+     - 794.6 / 135.4
+     - 745.3 / 89.4
+   * - IR sum, VDD_JN at a partition (%)
+     - 1.68 to 2.13 (e10)
+     - 1.82 to 2.27
+
+Clock insertion: where the time goes
+------------------------------------
+
+The insertion miss is spread over the whole path. A trace of e12 at SS with the sign-off SPEF and p20's views (OpenSTA, late arrival at each stage) reads::
+
+    arrival (ps)  driver                     cell      its net
+     28.1         u_clk_mux.u_cell/Y         AO22x2
+     46.9         clock_trunk_0/Y            BUFx12f   78 um, mostly M5
+     74.0         clock_north_1/Y            BUFx12f   79 um, M5
+    104.0         clock_north_2/Y            BUFx12f   131 um, mostly M4
+    156.7         clock_trunk_1/Y            BUFx12f   122 um, M4
+    205.0         clock_trunk_2/Y            BUFx12f   136 um, mostly M4
+    265.7         clock_trunk_3/Y            BUFx12f   161 um, M4
+    308.8         clock_west_1/Y             BUFx12f   91 um, mostly M6
+    343.6         clock_west_2/Y             BUFx12f   159 um, M4
+    382.0         clock_station_0_1/Y        BUFx12f   45 um, M5
+    437.8         station 0 partition gate   ICGx2     to u_partition_0/clk
+
+The eight partition clock pins are reached at 432.9 to 444.4 ps. The partitions' trees then add about 170 to 250 ps in place, and every spine branch is delayed to match them (the hash unit's branch carries 25 BUFx2 delay cells). Each stage takes 27 to 61 ps, and the east-west legs are routed on M4 under the trunk's double-spacing rule.
+
+Inside the partition, the latest register (a probe queue entry) hangs below the root, two levels of BUFx24, a leaf buffer, its entry's clock gate, two more BUFx24 levels and an ECO leaf copy, and the tree's buffers are LVT::
+
+    partition alone at SS, from its clk port
+    127.2  clkbuf_0_clk             BUFx24 (L)
+    166.3  clkbuf_2_0_0_clk         BUFx24 (L)
+    202.5  clkbuf_3_0__f_clk        BUFx24 (L)
+    249.4  clkbuf_leaf_1_clk        BUFx24 (L)
+    269.0  entry 5 clock gate       ICGx2 (SL)
+    297.4  clkbuf_0 of the entry    BUFx24 (L)
+    326.3  clkbuf_1_0 of the entry  BUFx24 (L)
+    358.8  eco1_leaf_26118_05493    BUFx4f (L)
+
+To size a next attempt, the same trace was run on a copy of the SPEF in which the 14 trunk nets had 0.32 of their resistance and 1.3 times their capacitance, as for double-width wires on M6 and M7. That is an estimate, not a routed result. The partition pins then came at 367.6 to 371.1 ps, 67 ps earlier, which would bring the insertion to about 675 ps. In the same way, p20 alone at SS with each of its 943 LVT clock buffers replaced by its SLVT twin (in OpenSTA only) moved its registers from 282.9 to 361.5 ps to 250.1 to 322.8 ps, 33 to 39 ps earlier. The two together would give about 635 ps, so closing 600 ps also needs a shallower partition tree (planned at 180 ps), with the spine's delay cells cut to match. That is a new tree at both levels. It was not started, since the partition's tree, routing and closure rounds would all have to be run again.

@@ -76,7 +76,7 @@ Detailed routing took 59 min (3,029 violations after the first pass, none at the
     fail pending/*: nothing fails under the pending row join_partition:clocks: remove the row
     fail pending/*: nothing fails under the pending row join_partition:electrical: remove the row
 
-With p20's netlist and SPEF in every instance of the top (e12), ``make check-clock`` read 745.3 ps of insertion and 89.4 ps of skew. p20 is not yet the hand-off: the top must first be signed off with its views and GDS, and its own sign-off run again without those rows.
+With p20's netlist and SPEF in every instance of the top (e12), ``make check-clock`` read 745.3 ps of insertion and 89.4 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,16 @@ With p20's netlist and SPEF in every instance of the top (e12), ``make check-clo
      - met
      - met
      - 282.9 to 361.5
+
+p20 as the hand-off
+-------------------
+
+p20 then became the hand-off (``PARTITION_FINAL`` is round 4). Its views were written one corner a session, with a mean late clock arrival of 254 ps against p17's 253 ps, and the top's GDS was merged again with its layout. The sign-off of the partition, with p17's two pending rows removed, passed::
+
+    PASS  slack        36 of 36 items passed, 63 s
+    PASS  electrical   13 of 13 items passed, 60 s
+    PASS  ir           2 of 2 items passed, 952 s
+    SIGNOFF PASS join_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +1.5 ps at SS in func, hold +6.2 ps at FF, clock skew 71.0 ps, clock slew 55.9 ps at TT, IR drop 0.70% (4.87 mV), 28,274 placed cells with 22,241 logic cells, utilisation 56.5%, power 32.7 mW.
+

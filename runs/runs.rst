@@ -297,11 +297,11 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 43 cells more than p17
      - ``join_partition_eco_mend.rst``
    * - p20
-     - ``join_partition``, closure ECO round 4 on p19: setup repaired with a 15 ps margin, untouched wires kept; not handed off yet
+     - ``join_partition``, closure ECO round 4 on p19: setup repaired with a 15 ps margin, untouched wires kept; the hand-off, SIGNOFF PASS
      - GDS, sign-off
-     - met
+     - +1.5
      - 0
-     - met
+     - +6.2 (FF)
      - 0 (global route of touched nets)
      - 0 router markers, DRC and LVS pass
      - 45 cells more than p17
@@ -335,4 +335,14 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (no routing)
      - 0 router markers, DRC and LVS pass
      - same cells as e10
+     - ``join_engine_top.rst``
+   * - e12 (p20)
+     - ``join_engine``, e12 with its GDS merged again with p20's and signed off with p20's views; SIGNOFF PASS
+     - GDS, sign-off
+     - +7.0
+     - 0
+     - +4.4
+     - 0 (no routing)
+     - 0 router markers, DRC and LVS pass
+     - same cells as e12
      - ``join_engine_top.rst``
