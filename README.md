@@ -4,7 +4,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ![join_partition routed (run p20)](runs/join_partition_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS, and each passes its sign-off run in every mode with SIGNOFF PASS: the partition as run p20 (28 checks, four closure ECO rounds on p15) and the top as run e12 with p20 inside (28 checks, a closure ECO round on e9 and an SLVT swap of two slow drivers). The project's own scripts pass on the routed results (flat timing of both levels in every mode at SS and FF, scan shift, four-state and power-off simulations, utilisation, SLVT share, IR sum and clock skew), except for clock insertion delay: the late arrival over all `clk` flops is 745.3 ps against 600 ps. That miss stands in `signoff/pending`. The figures come from runs built stage by stage, and one `make signoff` from a clean checkout has not been run.
+**Status: not signed off.** Both levels are routed to GDS, and each passes its sign-off run in every mode with SIGNOFF PASS: the partition as run p20 (28 checks, four closure ECO rounds on p15) and the top as run e12 with p20 inside (29 checks, a closure ECO round on e9 and an SLVT swap of two slow drivers). The project's own scripts pass on the routed results (flat timing of both levels in every mode at SS and FF, scan shift, four-state and power-off simulations, utilisation, SLVT share, IR sum and clock skew), except for clock insertion delay: the late arrival over all `clk` flops is 745.3 ps against 600 ps. That miss stands in `signoff/pending`. The figures come from runs built stage by stage, and one `make signoff` from a clean checkout has not been run.
 
 ## Targets
 
@@ -55,7 +55,7 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions, each ending on a spine flop with a reset), both levels routed to GDS with no router marker, SIGNOFF PASS at both levels (p20, and e12 with p20 inside), the power-off acceptance simulation and the scan shift simulation of every chain on the routed netlists, clock skew and flat timing over both levels, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
 
 Open (figures in `signoff/pending`):
-- Clock insertion delay over both levels: 745.3 ps late arrival over all 57,466 `clk` sinks against 600 ps. The top reaches the partition clock pins at 433 to 444 ps at SS through nine BUFx12f stages of about 150 um and the partition clock gate, and the partitions' own trees add about 170 to 250 ps in place (planned 180 ps). Every spine branch is delayed to match. A trace with the trunk's wires scaled as for double-width M6 and M7 (an estimate) reached the pins 67 ps earlier, so closing the target needs a new tree at both levels (`runs/join_engine_top.rst`).
+- Clock insertion delay over both levels: 745.3 ps late arrival over all 57,466 `clk` sinks against 600 ps. The top reaches the partition clock pins at 433 to 444 ps at SS through nine BUFx12f stages of about 150 um and the partition clock gate, and the partitions' own trees add about 170 to 250 ps in place (planned 180 ps). Every spine branch is delayed to match. Two estimates in OpenSTA size the next attempt: the trunk's wires scaled as for double-width M6 and M7 brought the partition pins 67 ps earlier, and SLVT twins for the partition's 943 LVT clock buffers brought its registers 33 to 39 ps earlier. Together that gives about 635 ps, so closing the target also needs a shallower partition tree, and with it a new tree at both levels (`runs/join_engine_top.rst`).
 - One `make signoff` from a clean checkout has not been run in one go.
 
 ## Tools
