@@ -141,19 +141,16 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
 	  RUN_LOG_NAME_STEM=timing CHECK_ODB=$(abspath $<)
 
-# Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl (leaf
-# split, rail ends, slew, setup, hold, signal nets routed again), each
-# followed by the flow's final report, in a folder of its own. Round 2
-# repairs against round 1's extraction. Round 3 (make partition-eco-3)
-# closes the clock slew but misses setup, and round 4 (make partition-eco-4)
-# repairs that setup: the views, the sign-off and the own checks read
-# round 4's result.
+# Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl, each
+# followed by the flow's final report, in a folder of its own. Round 1
+# repairs slew, setup and hold against the routed extraction and routes the
+# signal nets again. Round 2 repairs against round 1's extraction and keeps
+# every wire that it does not touch. The views, the sign-off and the own
+# checks read round 2's result.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
-PARTITION_ECO_3 := $(PARTITION_BUILD)/eco_3
-PARTITION_ECO_4 := $(PARTITION_BUILD)/eco_4
-PARTITION_FINAL := $(PARTITION_ECO_4)
+PARTITION_FINAL := $(PARTITION_ECO_2)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
@@ -178,20 +175,16 @@ $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk fl
 endef
 $(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO),full))
 $(eval $(call partition_eco_round,2,$(PARTITION_ECO),$(PARTITION_ECO_2),full,$(PARTITION_ECO_2_ARGS)))
-$(eval $(call partition_eco_round,3,$(PARTITION_ECO_2),$(PARTITION_ECO_3),full,$(PARTITION_ECO_3_ARGS)))
-$(eval $(call partition_eco_round,4,$(PARTITION_ECO_3),$(PARTITION_ECO_4),full,$(PARTITION_ECO_4_ARGS)))
 
 define partition_eco_gds
 $(1)/6_final.gds: $(1)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports do-gds
 	test -s $$@
 endef
-$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2) $(PARTITION_ECO_3) $(PARTITION_ECO_4),$(eval $(call partition_eco_gds,$(round))))
+$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2),$(eval $(call partition_eco_gds,$(round))))
 
-.PHONY: partition-eco partition-eco-3 partition-eco-4
+.PHONY: partition-eco
 partition-eco: $(PARTITION_FINAL)/6_final.gds
-partition-eco-3: $(PARTITION_ECO_3)/6_final.gds
-partition-eco-4: $(PARTITION_ECO_4)/6_final.gds
 
 # Views of the routed partition for the top, each corner in a session of its own
 PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views

@@ -85,7 +85,7 @@ The plan was checked against the requirements by working concrete cases through 
    * - C1
      - The clock tree section prices the partition clock gate at 30 ps, while the test section names every gate an ``ICGx1_ASAP7_75t_R``. An x1 RVT gate driving the 67 um wire from the partition pin to the root would take far longer and give a slew above 120 ps.
      - high
-     - Every ``clk`` gate is an SLVT ICG. The partition clock gates in the stations are ``ICGx4_ASAP7_75t_SL`` and the gate copies inside the partition ``ICGx3_ASAP7_75t_SL``, and the specification says so.
+     - Every ``clk`` gate is an SLVT ICG. The partition clock gates in the stations are ``ICGx4_ASAP7_75t_SL`` and the gate copies inside the partition ``ICGx5_ASAP7_75t_SL`` (``ICGx3_ASAP7_75t_SL`` up to run p23, whose copies broke the clock slew limit at TT by 2 ps), and the specification says so.
      - The clock tree stage's estimate at both levels (runs p21 and e13) and the routed clock slew of each sign-off run.
    * - C2
      - The root buffer drives about 205 um of wire to the four quadrant buffers on M4 and M5, more than one 150 um trunk stage (67 ps on M4), yet the estimate gave it 30 ps. At 60 ps the partition's segment would come to about 168 ps of its 170 ps.

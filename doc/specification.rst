@@ -143,9 +143,9 @@ BUFx16f on M6, double width   200 um    58.4 ps     0.292 ps    88 ps
 
 A BUFx12f every 125 um or less is used, because a larger buffer costs more in its input load than its drive saves, and double width gains under 10% while its jogs gave ``Rect Only`` markers in run e5. On M4, where the old trunk's east-west legs were routed, the same wire costs 0.45 ps a micron. The test mux drives one buffer beside it, and four repeaters then share the 477 um from there to the centre evenly, without a stop at the corner. Each half of the H-tree takes two stages of 79 um, because the centre buffer drives both halves, and each station's leg one more. In e13 that reaches the station 3 tap in 326 ps and the partition clock pins in 358 to 362 ps, where the chain alone would give about 300 ps: the stages at the branch points carry two or three loads, and the SLVT gates and the derate add the rest.
 
-Inside the partition, the clock pin drives one root buffer, the root drives five branch buffers, and each branch buffer drives a power of two of region buffers, which drive the leaf cells: the clock gate copies, the leaf buffers of the ungated registers and one leaf buffer for each memory clock pin. Every register and memory is therefore four cells below the pin. The four store macros stand on the south edge, and the logic between them lies in three channels that open only to the north, so a wire between two channels runs around a store. Each channel therefore gets a branch of its own (the leaf cells below the top of the stores, cut at every empty band of 8 um), and the band above the stores two. Each branch's leaf cells are then halved at the median into regions of about 26 (eight regions in each half of the band, two in the west and centre channels and one in the east). In run p21, whose regions were cut at the median alone, three region buffers reached across a store and their farthest registers came up to 100 ps late once routed (``runs/clock_tree.rst``).
+Inside the partition, the clock pin drives one root buffer, the root drives seven branch buffers, and each branch buffer drives a power of two of region buffers, which drive the leaf cells: the clock gate copies, the leaf buffers of the ungated registers and one leaf buffer for each memory clock pin. Every register and memory is therefore four cells below the pin. The four store macros stand on the south edge, and the logic between them lies in three channels that open only to the north, so a wire between two channels runs around a store. Each channel therefore gets a branch of its own (the leaf cells below the top of the stores, cut at every empty band of 8 um), and the band above the stores, which holds about 300 leaf cells, four. Each branch's leaf cells are then halved at the median into regions of about 26 (four regions in each quarter of the band, two in the west and centre channels and one in the east). With the band only halved (run p23), each of its two branch buffers drove eight regions and came 7 to 18 ps after the channels' branches. In run p21, whose regions were cut at the median alone, three region buffers reached across a store and their farthest registers came up to 100 ps late once routed (``runs/clock_tree.rst``).
 
-Each of the partition's 33 RTL clock gates serves a queue or result entry of 128 to 152 registers, which the placer spreads over up to 100 um, wherever their readers are. So the registers of each gate are split by location into clusters of 16 on average and 20 at most, and every cluster gets a copy of the gate at its centre, on the same clock, enable and test enable (``flow/partition/clock_gate_clones.tcl``, 304 copies). The 821 ungated registers are split into clusters in the same way and get a leaf buffer each (66). The gate copies are ``ICGx3_ASAP7_75t_SL`` and the leaf buffers ``BUFx4f_ASAP7_75t_SL``, which are about as fast on the same load. The memory leaf buffers are ``BUFx12f_ASAP7_75t_SL``, because the nearest row can lie some way from a macro's clock pin, and the root, quadrant and region buffers are ``BUFx24_ASAP7_75t_SL``. Each partition clock gate in the stations is an ``ICGx4_ASAP7_75t_SL``, sized for the wire from the pin to the root.
+Each of the partition's 33 RTL clock gates serves a queue or result entry of 128 to 152 registers, which the placer spreads over up to 100 um, wherever their readers are. So the registers of each gate are split by location into clusters of 16 on average and 20 at most, and every cluster gets a copy of the gate at its centre, on the same clock, enable and test enable (``flow/partition/clock_gate_clones.tcl``, 304 copies). The 821 ungated registers are split into clusters in the same way and get a leaf buffer each (66). The gate copies are ``ICGx5_ASAP7_75t_SL`` and the leaf buffers ``BUFx4f_ASAP7_75t_SL``. As ``ICGx3_ASAP7_75t_SL`` (p23), which has the same clock pin load, the copies came 18 ps after the ungated leaves on average, and their registers saw up to 62 ps of clock slew at TT against 60. The memory leaf buffers are ``BUFx12f_ASAP7_75t_SL``, because the nearest row can lie some way from a macro's clock pin, and the root, quadrant and region buffers are ``BUFx24_ASAP7_75t_SL``. Each partition clock gate in the stations is an ``ICGx4_ASAP7_75t_SL``, sized for the wire from the pin to the root.
 
 At the top, each station tap drives its two partition clock gates, which sit in the spine at the partitions' clock pins, and the branches of the station's own flops and clock gates. The west end's branches hang on station 0's tap as well, so that every spine flop shares the trunk and the H-tree with the partitions and only the depth of its own leaf tree has to be matched. The tree builder makes the spine's leaf trees, and each spine leaf group is then delayed with SLVT delay buffers to the latest group, which is a partition's mean register arrival as its timing views carry it (573 delay buffers in e13).
 

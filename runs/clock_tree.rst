@@ -271,9 +271,16 @@ e14 is the top built again from synthesis on p21's routed views (second build, m
     345.7         clock_station_3_1/Y    BUFx12f
     375.9         partition gate         ICGx4 (SL)
 
-The global router kept the trunk's runs on M6 and M7, with guides on M1 to M5 only in the via stacks at the buffers' pins (``clock_trunk_3_net``: 12 guides on M6, 4 on M7, 2 on each lower layer). The trunk lost 18 ps to the routes, against about 65 ps for e12's trunk on M4. The spine's registers lost more, about 35 ps on their mean, because their delays were set on the tree stage's estimate while the partitions' latency came from a routed view. With p23 inside (141.5 to 201.4 ps after the pin), the latest partition register would come at about 380 + 201 = 581 ps, and the spine's latest at 598.9 ps, so the whole insertion stands at about 600 ps before closure. e14's detailed routing was stopped in its third iteration (2,057 markers after the second), so it has no extracted figure.
+The global router kept the trunk's runs on M6 and M7, with guides on M1 to M5 only in the via stacks at the buffers' pins (``clock_trunk_3_net``: 12 guides on M6, 4 on M7, 2 on each lower layer). The trunk lost 18 ps to the routes, against about 65 ps for e12's trunk on M4. The spine's registers lost more, about 35 ps on their mean, because their delays were set on the tree stage's estimate while the partitions' latency came from a routed view. With p23 inside (141.5 to 201.4 ps after the pin), the latest partition register would come at about 380 + 201 = 581 ps, and the spine's latest at 598.9 ps, so the whole insertion stands at about 600 ps before closure.
+
+e14's detailed routing went on after this record was first written and ended with no marker (4,022 s on 12 threads). Its final report's extraction (``6_final.spef``, SS) gives::
+
+    partition clock pins   346.5 to 352.7 ps, mean 349.1   (global routes 376.9 to 380.1)
+    spine registers        466.5 to 566.0 ps, mean 536.9   (global routes 496.3 to 598.9)
+
+The global routes had overstated the trunk by about 28 ps. The earliest spine register is the clk reset synchroniser's last stage, which is clocked 60 ps early on purpose (``ENGINE_RESET_LEAD``), and the rest come at 516.3 to 566.0 ps. The latest are the ingress head registers behind their clock gate (``u_ingress/head_data``, 565 to 566 ps). Against the tree stage's estimate on the same cells, with the trunk's M6 and M7 wire for every clock net, the spine registers came 10.7 ps later relative to the partition pins (standard deviation 5.5 ps over 12,914 flops). With M3's wire for every clock net the estimate was 2.0 ps early (standard deviation 6.0 ps), since the leaf nets are routed on M2 and M3. The flow now balances the spine's groups 10 ps short of the partitions' (``ENGINE_SPINE_CLOCK_LEAD`` in ``flow/engine/cts.mk``).
 
 Not yet checked
 ---------------
 
-The top has not been taken through detailed routing and extraction with p23 inside, so the whole insertion and skew are estimates from a routed partition and a globally routed top. Neither level has had a closure round with the new tree, and the ECO rounds in ``flow/partition/eco.mk`` and ``flow/engine/eco.mk`` were set for the old one. The enable timing of the 304 gate copies has been read only through the sign-off's setup check on p23 (this record's p23 section).
+The top has not been taken through detailed routing and extraction with p23 inside, so the whole insertion and skew are estimates from a routed partition and a top routed with p21's views. Neither level has had a closure round with the new tree, and the ECO rounds in ``flow/partition/eco.mk`` and ``flow/engine/eco.mk`` were set for the old one. The enable timing of the 304 gate copies has been read only through the sign-off's setup check on p23 (this record's p23 section).

@@ -21,6 +21,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # clock_latency_ps). The delay buffers are SLVT like the trunk and the leaf
 # trees: with LVT ones, groups balanced at SS spread by 47 ps at FF.
 export ENGINE_CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_SL
+export ENGINE_SPINE_CLOCK_LEAD        = 10
 
 # Repair after the tree
 #

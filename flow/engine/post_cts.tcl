@@ -107,11 +107,18 @@ set ::delay_buffers 0
 # clocks. The partitions count with the latency of their own tree, which the
 # tree builder cannot see.
 #
+# The spine's groups count ENGINE_SPINE_CLOCK_LEAD (ps) later than they
+# are, so that they take that much less delay. Their leaf nets are routed on
+# M2 and M3 but estimated here with the trunk's M6 and M7 wire, and on e14's
+# extraction they came 10.7 ps later against the partition pins than this
+# estimate had them (standard deviation 5.5 ps over 12,914 flops).
+#
 # A station's flop tree is split into its leaves. The leaves of one tree
 # came out up to 100 ps apart (the west end's control flops at the die edge
 # sit three levels deeper than those beside the root), and a delay at the
 # tree's root keeps that spread.
 set partition_latency $::env(ENGINE_PARTITION_CLOCK_LATENCY)
+set spine_lead $::env(ENGINE_SPINE_CLOCK_LEAD)
 set groups {}
 set branches {}
 foreach inst [$block getInsts] {
@@ -122,7 +129,7 @@ foreach inst [$block getInsts] {
         dict set branches $input {}
         if {[string match clock_flops_* $name]} {
             foreach leaf [leaf_groups [[$inst findITerm Y] getNet]] {
-                lappend groups [list {*}$leaf 0.0]
+                lappend groups [list {*}$leaf $spine_lead]
                 dict lappend branches $input [expr {[llength $groups] - 1}]
             }
         }
@@ -130,7 +137,7 @@ foreach inst [$block getInsts] {
         set sinks [register_clock_pins [[$inst findITerm GCLK] getNet]]
         if {![llength $sinks]} continue
         set input [$inst findITerm CLK]
-        set offset [expr {[[[[lindex $sinks 0] getInst] getMaster] isBlock] ? $partition_latency : 0.0}]
+        set offset [expr {[[[[lindex $sinks 0] getInst] getMaster] isBlock] ? $partition_latency : $spine_lead}]
         lappend groups [list $input $sinks $offset]
         set driver [[[$input getNet] getFirstOutput] getInst]
         if {[string match clock_gates_* [$driver getName]]} {

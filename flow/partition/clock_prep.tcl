@@ -8,8 +8,11 @@ set_wire_rc -clock -layer M5
 #
 # The RTL's ICGx1_ASAP7_75t_R needs 65 ps of setup on its enable at SS, and
 # the gates sit on the early part of the tree, so their enable paths were the
-# worst in the block. Each becomes an ICGx3_ASAP7_75t_SL, the same gate.
-set fast_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+# worst in the block. Each becomes an ICGx5_ASAP7_75t_SL, the same gate with
+# the same clock pin load. Its copies drive up to 20 registers each, and as
+# ICGx3 copies (p23) they came 18 ps after the ungated leaves on average and
+# reached 62 ps of slew at TT against 60.
+set fast_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set swapped_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -17,7 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr swapped_gates
     }
 }
-puts "clock prep: $swapped_gates clock gates swapped to ICGx3_ASAP7_75t_SL"
+puts "clock prep: $swapped_gates clock gates swapped to [$fast_gate getName]"
 
 source [file join [file dirname [info script]] clock_gate_clones.tcl]
 

@@ -119,9 +119,11 @@ foreach leaf $leaves {
 #
 # The leaf cells below the top of the stores sit in the channels between
 # them, and each channel gets a branch buffer of its own, so that no branch
-# wire runs around a store. The band above the stores is halved into two
-# more branches. Each branch then drives a power of two of region buffers of
-# about 26 leaf cells, and every register stays four cells below the pin.
+# wire runs around a store. The band above the stores holds about 300 leaf
+# cells and is quartered into four more branches: halved into two (p23), each
+# band branch drove eight regions and came 7 to 18 ps after the channels'.
+# Each branch then drives a power of two of region buffers of about 26 leaf
+# cells, and every register stays four cells below the pin.
 set store_top 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -140,7 +142,14 @@ foreach leaf $leaves {
         lappend band_leaves $leaf
     }
 }
-set groups [halves $band_leaves]
+set groups {}
+foreach half [halves $band_leaves] {
+    foreach quarter [halves $half] {
+        if {[llength $quarter]} {
+            lappend groups $quarter
+        }
+    }
+}
 set channel {}
 foreach leaf [lsort -real -index 1 $channel_leaves] {
     if {[llength $channel] && [lindex $leaf 1] - [lindex $channel end 1] >= 8.0} {

@@ -450,12 +450,16 @@ if {[env_var_exists_and_non_empty ECO_RAIL_NET]} {
             set first [lindex $crossings 0]
             set last [lindex $crossings end]
             if {[$box xMax] < $first} {
-                $inst setLocation [expr {$first - [$box getDX] / 2}] [$box yMin]
+                set x [expr {$first - [$box getDX] / 2}]
             } elseif {[$box xMin] > $last} {
-                $inst setLocation [expr {$last - [$box getDX] / 2}] [$box yMin]
+                set x [expr {$last - [$box getDX] / 2}]
             } else {
                 continue
             }
+            # The partition's own tree holds its cells FIRM. A moved one is
+            # left PLACED, so that the legaliser below can settle it.
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [$box yMin]
             incr moved
             break
         }
