@@ -144,9 +144,9 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 # Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl, each
 # followed by the flow's final report, in a folder of its own. Round 1
 # repairs slew, setup and hold against the routed extraction and routes the
-# signal nets again. Round 2 repairs against round 1's extraction and keeps
-# every wire that it does not touch. The views, the sign-off and the own
-# checks read round 2's result.
+# signal nets again, and round 2 does the same on round 1's extraction. The
+# clock wires stay as routed. The views, the sign-off and the own checks read
+# round 2's result.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2

@@ -213,7 +213,7 @@ At the tree stage the sinks come at 148.9 to 185.6 ps (spread 36.7 ps), and rout
     5,575 sinks   141.5 to 201.4 ps, mean 175.0, spread 59.8
     ungated registers 141.5 to 180.2 ps, gated 142.2 to 201.4 ps, memories 156.7 to 175.2 ps
 
-.. list-table:: The three routed partition trees, from the pin at SS on extracted parasitics
+.. list-table:: The routed partition trees, from the pin at SS on extracted parasitics
    :header-rows: 1
 
    * - Run
@@ -236,6 +236,11 @@ At the tree stage the sinks come at 148.9 to 185.6 ps (spread 36.7 ps), and rout
      - 141.5 to 201.4
      - 175.0
      - 59.8
+   * - p24
+     - as p23 with the band in four branches, ICGx5 gate copies
+     - 137.8 to 187.6
+     - 168.1
+     - 49.8
 
 The sign-off command on p23's routed database, before any closure round (``signoff run`` on a copy of ``signoff/join_partition.toml`` that names it, 3 cores)::
 
@@ -250,6 +255,34 @@ The sign-off command on p23's routed database, before any closure round (``signo
 Hold is met in every mode and corner. p15, the old tree's first routed run, read -48.1 ps setup on 39 endpoints, +3.8 ps hold and 185.7 ps of clock slew on 9 pins. The slow clock pins sit on the gate copies of the ingress entries, whose leaf nets span up to 46 um; the closure round can size those copies for their load. The worst setup paths run from the walker's read address through the pair's read select and four wire buffers to the key compare registers, as in p15 to p20.
 
 p23 misses the partition's budget of 170 ps by 31 ps and its spread of 40 ps by 20 ps. What remains is the load on each level: the band's two branch buffers drive eight regions each and come 7 to 18 ps after the channels' (``clock_branch_1`` at 91.7 ps, ``clock_branch_3`` at 74.0 ps), and the gated registers come 18 ps after the ungated ones on average, since an ICGx3 with its registers is slower than a BUFx4f with the same. The flow keeps p23's tree.
+
+Partition p24: the band in four branches, ICGx5 gate copies
+-----------------------------------------------------------
+
+p23 left two causes inside the partition. The band above the stores had two branch buffers with eight regions each, which came 7 to 18 ps after the channels' branches, and the ICGx3 gate copies came 18 ps after the ungated leaf buffers on average and reached 62.1 ps of clock slew at TT on 55 pins. p24 quarters the band, so the root drives seven branch buffers and each band branch four regions, and every gate and copy is an ``ICGx5_ASAP7_75t_SL``, which has the same clock pin load as the ICGx3. The partition was built again from synthesis (``make partition-clock-estimate``, then ``partition-final``)::
+
+    clock prep: 33 clock gates swapped to ICGx5_ASAP7_75t_SL
+    clock tree: clock_branch_0 74 leaf cells at 29.3 114.7, 4 regions
+    clock tree: clock_branch_1 74 leaf cells at 59.3 110.9, 4 regions
+    clock tree: clock_branch_2 74 leaf cells at 83.9 110.1, 4 regions
+    clock tree: clock_branch_3 75 leaf cells at 107.1 109.0, 4 regions
+    clock tree: clock_branch_4 39 leaf cells at 25.7 55.8, 2 regions
+    clock tree: clock_branch_5 55 leaf cells at 69.8 48.2, 2 regions
+    clock tree: clock_branch_6 20 leaf cells at 116.2 63.0, 1 regions
+    clock estimate: all sinks                  5575 late 147.4 to 181.1 ps, mean 165.8, spread 33.7
+
+Routed, on the full SPEF, from the pin at SS::
+
+    5,575 sinks   137.8 to 187.6 ps, mean 168.1, spread 49.8
+    ungated registers 137.8 to 181.0 ps (mean 155.0), gated 141.3 to 187.6 ps (mean 170.4), memories 158.5 to 176.4 ps
+
+    latest: u_walker/g_pending[2].stored_word[0]/CLK
+      29.9  clock_root/Y            BUFx24 (SL)  fanout 8
+      99.7  clock_branch_6/Y        BUFx24       fanout 2
+     133.3  clock_branch_6_0/Y      BUFx24       fanout 21
+     184.1  gate copy GCLK          ICGx5 (SL)   fanout 19
+
+The latest sink moved 13.8 ps earlier and the spread shrank by 10 ps. The band's four branch buffers now switch at 82 to 93 ps, inside the channels' range of 70 to 100 ps. What is left is the root's wire: the east channel's branch buffer (``clock_branch_6``) sits 64 ps after the pin against 40 ps for the centre channel's, and its single region buffer drives 21 leaf cells. p24 misses the partition's budget of 170 ps by 17.6 ps and its spread of 40 ps by 9.8 ps. It is the fourth tree routed and the best, and the flow keeps it.
 
 Top on global routes (e14)
 --------------------------

@@ -386,3 +386,43 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - see record
      - routed 141.5 to 201.4 ps after the pin, spread 59.8 ps
      - ``clock_tree.rst``
+   * - e14
+     - ``join_engine``, p21's routed views, the new trunk and H-tree
+     - detailed route and extraction (no closure ECO)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - partition pins 346.5 to 352.7 ps, spine flops 466.5 to 566.0 ps (extracted)
+     - ``clock_tree.rst``
+   * - p24
+     - ``join_partition``, the band above the stores in four branches, ICGx5 gate copies
+     - GDS (no closure ECO)
+     - -35.1
+     - -183.4
+     - +0.4 (FF)
+     - 0
+     - 0
+     - routed 137.8 to 187.6 ps after the pin, spread 49.8 ps
+     - ``clock_tree.rst``
+   * - p23 ECO 1
+     - ``join_partition``, p23 with a closure round that keeps the clock wires and routes the signal nets again (slew margin 10%)
+     - ECO round, GDS
+     - +13.5
+     - 0
+     - +34.4 (SS), +9.2 (FF)
+     - not read
+     - 0
+     - slew 334.0 ps at SS on 8 walker pins (at most 320)
+     - ``clock_tree.rst``
+   * - p23 ECO 2
+     - ``join_partition``, a second round on p23 ECO 1 that keeps every wire it does not touch
+     - ECO round (failed)
+     - +20.6
+     - 0
+     - +9.2 (FF)
+     - not read
+     - 212 shorts
+     - slew 331.9 ps at SS on 4 walker pins; the router stopped at 212 shorts after 64 iterations
+     - ``clock_tree.rst``

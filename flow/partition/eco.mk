@@ -18,12 +18,12 @@ PARTITION_ECO_ARGS += NUM_CORES=6
 PARTITION_ECO_ARGS += ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_SDC_FIRST=0
 
 # Round 2 repairs slew, setup and hold against round 1's extraction and
-# keeps every wire that it does not touch, so that the rest of the block
-# keeps its extracted timing.
-PARTITION_ECO_2_ARGS := ECO_KEEP_SIGNAL_WIRES=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5
-
-# New nets are estimated from placement here. Repaired 10% under the slew
-# limit, a rebuffered 79 um walker net came out at 354 ps at SS once routed
-# (p19), so slew is repaired 30% under it.
-PARTITION_ECO_2_ARGS += ECO_SLEW_MARGIN=30
-PARTITION_ECO_2_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
+# routes the signal nets again, as round 1 does. Run on p23 with every
+# untouched wire kept instead, it restarted once on a pin without access
+# point and ended with 212 shorts after 64 iterations, where round 1's full
+# route ended with none.
+#
+# Nets that a repair touches are estimated from global routes. On p19 a
+# rebuffered 79 um walker net, repaired 10% under the slew limit, came out
+# at 354 ps at SS once routed, so slew is repaired 30% under it.
+PARTITION_ECO_2_ARGS := ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10
