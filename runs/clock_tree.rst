@@ -313,7 +313,17 @@ e14's detailed routing went on after this record was first written and ended wit
 
 The global routes had overstated the trunk by about 28 ps. The earliest spine register is the clk reset synchroniser's last stage, which is clocked 60 ps early on purpose (``ENGINE_RESET_LEAD``), and the rest come at 516.3 to 566.0 ps. The latest are the ingress head registers behind their clock gate (``u_ingress/head_data``, 565 to 566 ps). Against the tree stage's estimate on the same cells, with the trunk's M6 and M7 wire for every clock net, the spine registers came 10.7 ps later relative to the partition pins (standard deviation 5.5 ps over 12,914 flops). With M3's wire for every clock net the estimate was 2.0 ps early (standard deviation 6.0 ps), since the leaf nets are routed on M2 and M3. The flow now balances the spine's groups 10 ps short of the partitions' (``ENGINE_SPINE_CLOCK_LEAD`` in ``flow/engine/cts.mk``).
 
+Closure rounds on p23
+---------------------
+
+The old tree's first ECO round cut every leaf clock net longer than 30 um into tiles with a buffer each. The new tree's leaf cells drive at most 20 registers from the middle of their clusters, so the rounds were run again on p23 without the cut, keeping the clock wires as routed (``ECO_KEEP_CLOCK_WIRES``) and reading the parasitics before the constraints. The figures are OpenSTA's on each round's extraction, SS for setup and slew and FF for hold.
+
+* Round 1, which routes every signal net again from a fresh global route, moved 9 clock buffers off rail ends (the move had stopped at first on the tree's FIRM cells, ``ODB-0359``, and ``flow/scripts/eco.tcl`` now releases a cell before moving it). It changed 766 cells and routed clean in 15 min. Setup went from -39.9 to +13.5 ps and hold is +9.1 ps at FF, but 8 walker pins still read 334 ps of slew against 320: at a slew margin of 10% the repair had judged their nets on global-route estimates.
+* Round 2, keeping every wire that it did not touch (as the old tree's last rounds did), changed 45 cells. Its router stopped once on a pin with no access point (``DRT-1231``), started again, and ended its 64 iterations with 212 shorts, many of them against the rails on M3. The slew of 4 walker pins stayed at 332 ps.
+
+So both rounds now route every signal net again, round 1 at a slew margin of 20% and round 2 at 30% (``flow/partition/eco.mk``).
+
 Not yet checked
 ---------------
 
-The top has not been taken through detailed routing and extraction with p23 inside, so the whole insertion and skew are estimates from a routed partition and a top routed with p21's views. Neither level has had a closure round with the new tree, and the ECO rounds in ``flow/partition/eco.mk`` and ``flow/engine/eco.mk`` were set for the old one. The enable timing of the 304 gate copies has been read only through the sign-off's setup check on p23 (this record's p23 section).
+The closure rounds were tried on p23 only. p24's rounds, and the top with p24 inside, are built by ``make signoff`` from a clean checkout (``runs/release.rst``). The enable timing of the gate copies has been read only through the sign-off's setup check and OpenSTA on the rounds' extraction.

@@ -411,7 +411,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - ECO round, GDS
      - +13.5
      - 0
-     - +34.4 (SS), +9.2 (FF)
+     - +9.1 (FF)
      - not read
      - 0
      - slew 334.0 ps at SS on 8 walker pins (at most 320)
