@@ -323,6 +323,18 @@ The old tree's first ECO round cut every leaf clock net longer than 30 um into t
 
 So both rounds now route every signal net again, round 1 at a slew margin of 20% and round 2 at 30% (``flow/partition/eco.mk``).
 
+Closure round 1 on p24, and make signoff from a clean checkout
+--------------------------------------------------------------
+
+``make -j 2 -k signoff`` was started from a clean clone of commit 8477102, with an empty build folder, at 01:21:33 UTC. The partition reached its first GDS in 29 min::
+
+    synthesis 0:52   floorplan 0:59   placement 3:34   tree 0:51
+    global route 6:48   detailed route 14:05   fill and final report 1:45
+
+Its first closure round started at 01:50 and was stopped at 02:41, in the 14th iteration of its detailed routing, with 35 markers left. The same round on the same database in a scratch build (``build_td``) went the same way: the router reached 35 markers in its 11th iteration and kept them. All 35 lie in one spot of about 2 x 2 um at store 2's pins (x 107 to 109 um, y 84 to 86 um), between the walker's store data nets (``u_walker/pair_entry``), store 2's address and enable nets and the nets of buffers that the round had inserted there. The round had found p24 at -35.4 ps of setup and -1.7 ps of hold, and with its hold margin of 15 ps it counted 1,426 hold endpoints and inserted 349 hold buffers (p23's round changed 766 cells in all, p24's 1,707). On global-route estimates it then read +0.9 ps of setup and +15.0 ps of hold.
+
+A second try cut the router off after 15 iterations, took the wires off the 29 nets named in the markers and routed again. That gave 235 markers, then 100 and 90, and was stopped. The retry is not in the flow. So the run of ``make signoff`` did not get past the partition's first closure round, and no sign-off verdict came out of it. The next step is at the cause: a smaller hold margin in round 1 (p23's old last rounds used 5 ps), and no repair buffer in the mouth of store 2's pins.
+
 Not yet checked
 ---------------
 

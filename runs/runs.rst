@@ -426,3 +426,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 212 shorts
      - slew 331.9 ps at SS on 4 walker pins; the router stopped at 212 shorts after 64 iterations
      - ``clock_tree.rst``
+   * - p24 ECO 1
+     - ``join_partition``, closure round 1 on p24 (slew margin 20%, hold margin 15 ps, 349 hold buffers)
+     - ECO round (stopped in detailed routing)
+     - +0.9 (global routes)
+     - 0
+     - +15.0 (global routes)
+     - not read
+     - 35 markers at store 2's pins
+     - stopped in iteration 14 in ``make signoff`` from a clean clone of 8477102, and again in a scratch build
+     - ``clock_tree.rst``
