@@ -323,6 +323,39 @@ The old tree's first ECO round cut every leaf clock net longer than 30 um into t
 
 So both rounds now route every signal net again, round 1 at a slew margin of 20% and round 2 at 30% (``flow/partition/eco.mk``).
 
+Top e15 with p24 inside: insertion 558.7 ps
+-------------------------------------------
+
+e15 is the top built from synthesis on the views of p24 as routed, before any closure round (``make partition-views`` and ``engine-eco`` with ``PARTITION_FINAL`` set to p24's results, in a scratch build), with the spine balanced 10 ps short of the partitions. After the tree, 546 delay buffers brought the 226 groups from 191.3 to 530.1 ps up to 520.6 to 539.4 ps on placement parasitics, against 573 in e13. The latest groups were station 0's partition gates. Global routing took 22 min and detailed routing 1 h 40 min on 8 threads, beside other runs, and ended with no marker.
+
+On the final report's extraction (``6_final.spef``), the late arrival at SS is 346.0 to 366.5 ps at the partition clock pins and 459.1 to 557.4 ps at the spine registers (the ingress head registers latest, 528.2 to 557.4 ps). ``make check-clock`` on e15 with p24's SPEF in every partition instance::
+
+    clk sinks at slow, func mode, propagated clocks
+    group                    pins   min (ps)   max (ps)  late (ps)
+    spine registers         12914      430.4      520.2      557.4
+    memory clock pins          64      476.1      512.2      547.5
+    partition registers     44488      456.6      521.1      558.7
+    all                     57466      430.4      521.1      558.7
+    earliest 430.4 ps at u_control/u_clk_reset.reset_out_n$_DFF_PN0_/CLK
+    latest 521.1 ps at u_partition_4/u_walker/g_pending[2].stored_word[0]$_DFF_P_/CLK
+    insertion delay 558.7 ps (at most 600), skew 90.7 ps (at most 100)
+    check-clock: passed
+
+.. list-table:: Insertion over all clk sinks (``make check-clock``, SS, late derate)
+   :header-rows: 1
+
+   * - Runs
+     - Insertion (ps)
+     - Skew (ps)
+   * - e12 with p20 (old tree, signed off)
+     - 745.3
+     - 89.4
+   * - e15 with p24 (new tree, routed, no closure round)
+     - 558.7
+     - 90.7
+
+The new tree meets the 600 ps limit by 41.3 ps and the skew limit by 9.3 ps. The earliest sink is the clk reset synchroniser's last stage, which leads its group by 60 ps on purpose, so it sets the skew. The figures hold for both levels as routed. Neither level has had its closure rounds, which keep the clock wires but add and resize cells beside them, so they have to be read again on the closed databases.
+
 Closure round 1 on p24, and make signoff from a clean checkout
 --------------------------------------------------------------
 

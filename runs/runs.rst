@@ -436,3 +436,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 35 markers at store 2's pins
      - stopped in iteration 14 in ``make signoff`` from a clean clone of 8477102, and again in a scratch build
      - ``clock_tree.rst``
+   * - e15
+     - ``join_engine``, p24's routed views, the spine balanced 10 ps short of the partitions
+     - extraction (no closure ECO)
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - insertion 558.7 ps, skew 90.7 ps over all 57,466 clk sinks with p24 inside (``make check-clock``)
+     - ``clock_tree.rst``

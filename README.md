@@ -6,7 +6,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 **Status: not signed off.** Both levels are routed to GDS, and each passes its sign-off run in every mode with SIGNOFF PASS: the partition as run p20 (28 checks, four closure ECO rounds on p15) and the top as run e12 with p20 inside (29 checks, a closure ECO round on e9 and an SLVT swap of two slow drivers). The project's own scripts pass on the routed results (flat timing of both levels in every mode at SS and FF, scan shift, four-state and power-off simulations, utilisation, SLVT share, IR sum and clock skew), except for clock insertion delay: the late arrival over all `clk` flops is 745.3 ps against 600 ps. That miss stands in `signoff/pending`.
 
-The flow of this commit builds a new clock tree at both levels. The partition has been routed with it and the top globally routed, and neither is closed. The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros (`flow/partition/clock_tree.tcl`); routed as run p23, its sinks come 141.5 to 201.4 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`); in run e14 on global-route parasitics it reaches the partition clock pins at 376.9 to 380.1 ps, against 433 to 444 ps routed in e12. Together that puts the latest sink at about 580 to 600 ps, against 745.3 ps (`runs/clock_tree.rst`). Neither level has had its closure rounds with the new tree. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, and one `make signoff` from a clean checkout has not been run.
+The flow of this commit builds a new clock tree at both levels, and as routed it meets the insertion limit: `make check-clock` on the top e15 with the partition p24 in every instance gives 558.7 ps of insertion and 90.7 ps of skew over all 57,466 `clk` sinks (`runs/clock_tree.rst`). The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros and four over the band above them (`flow/partition/clock_tree.tcl`); p24's sinks come 137.8 to 187.6 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`) and reaches the partition clock pins at 346.0 to 366.5 ps, against 433 to 444 ps in e12. Neither level has been closed with the new tree: p24 misses setup by 35.4 ps before its closure rounds, and its first round's router stopped on markers at one store's pins in the run of `make signoff` from a clean checkout, which therefore gave no verdict. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, except for the clock insertion row.
 
 ## Targets
 
@@ -29,8 +29,8 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 | Top clock slew at TT | at most 60 ps | met (41.1 ps) | e12 with p20 sign-off |
 | Top signal slew at SS | at most 320 ps | met (312.4 ps); e10 330 ps on 1 pin, e9 366 ps on `scan_out[4]` | e12 with p20 sign-off, e10, e9 |
 | Top DRC, LVS, router markers | none | none | e12 with p20 sign-off |
-| Clock insertion delay | at most 600 ps | 745.3 ps late arrival over all 57,466 `clk` sinks; 794.6 ps with p17 inside, e9 790.2 ps, e8 806.9 ps | e12 with p20 and with p17, `make check-clock` |
-| Clock skew | at most 100 ps | met (89.4 ps); 135.4 ps with p17 inside, e8 150.5 ps | e12 with p20 and with p17, `make check-clock` |
+| Clock insertion delay | at most 600 ps | 558.7 ps with the new tree as routed, before the closure rounds of either level; the signed-off p20 and e12 give 745.3 ps | e15 with p24, and e12 with p20, `make check-clock` |
+| Clock skew | at most 100 ps | met: 90.7 ps with the new tree (e15 with p24), 89.4 ps on e12 with p20 | e15 with p24, e12 with p20, `make check-clock` |
 | Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (2.4% at workload, top share 1.6%) | top 1.23% VDD, 1.58% VDD_JN, 1.24% VSS (e6: 3.27%, 3.34%, 3.62%); VDD_JN at a partition, top and own drop added, 1.82% to 2.27% | e12 with p20 sign-off, `make check-ir-sum` |
 | Power-off acceptance | no unknown, joins match | pass (0 of 13,083 spine flops went unknown, 3 batches matched the reference after power-up) | e12 with p20 |
 | Scan shift through every chain | pass | pass: 16 top chains (231,228 bits), 2 partition chains (22,372 bits) | e12 with p20 |
@@ -46,7 +46,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p20, four rounds of the closure ECO (`flow/scripts/eco.tcl`, settings in `flow/partition/eco.mk`) on p15, which was built from synthesis with the scripts of commit 57f7ff1. Rounds 1 and 2 (p17) ran with the equivalent scripts of commits 7e308c4 and c572745, and rounds 3 and 4 with the script of this commit except for comments, messages and the retry of a route that stops on an access point (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`, `runs/join_partition_eco_mend.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch. e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e12's GDS was merged with p20's, and it was signed off with p20's views (`runs/join_engine_top.rst`), as were the own scripts. `runs/signoff.csv` holds the records of the sign-off runs of p20 and of e12 with p20. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 178a3ff in 12 min 5 s (and at d93994b in 11 min 32 s); the commits after it change only records and this README.
+The partition figures are from run p20, four rounds of the closure ECO (`flow/scripts/eco.tcl`, with the old tree's settings, which `flow/partition/eco.mk` has since replaced by the new tree's two rounds) on p15, which was built from synthesis with the scripts of commit 57f7ff1. Rounds 1 and 2 (p17) ran with the equivalent scripts of commits 7e308c4 and c572745, and rounds 3 and 4 with the script of this commit except for comments, messages and the retry of a route that stops on an access point (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`, `runs/join_partition_eco_mend.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch. e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e12's GDS was merged with p20's, and it was signed off with p20's views (`runs/join_engine_top.rst`), as were the own scripts. `runs/signoff.csv` holds the records of the sign-off runs of p20 and of e12 with p20. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 178a3ff in 12 min 5 s (and at d93994b in 11 min 32 s); the commits after it change only records and this README.
 
 ## RTL freeze
 
@@ -57,9 +57,9 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions, each ending on a spine flop with a reset), both levels routed to GDS with no router marker, SIGNOFF PASS at both levels (p20, and e12 with p20 inside), the power-off acceptance simulation and the scan shift simulation of every chain on the routed netlists, clock skew and flat timing over both levels, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
 
 Open (figures in `signoff/pending`):
-- Clock insertion delay over both levels: 745.3 ps late arrival over all 57,466 `clk` sinks against 600 ps, on p20 and e12. The new tree is routed at the partition (p23: 141.5 to 201.4 ps after the pin, spread 59.8 ps, against a budget of 170 and 40 ps) and globally routed at the top (e14: partition pins at about 380 ps, spine flops at 496 to 599 ps), which puts the whole insertion at about 580 to 600 ps before either level's closure. Three partition trees were routed (p21, p22, p23, `runs/clock_tree.rst`); what still limits the partition is the load of the band's two branch buffers and the gate copies' leaf stage, and at the top the spine's leaf trees, which come about 35 ps later on global routes than the tree stage's estimate that their delays were set against.
-- Closure of both levels with the new tree: p23 has had no closure ECO round, and its timing, slew and the rounds in `flow/partition/eco.mk`, which were set for the old tree (round 1 splits leaf nets longer than 30 um), have to be run and read again. The top with p23 inside has not been routed.
-- One `make signoff` from a clean checkout has not been run in one go. The stages of the last hand-off took about 2 h for the partition to its first GDS, 1 to 2.5 h for each of its four ECO rounds, over 2 h for the top to its first GDS and about 1.5 h for each of its two ECO stages, so one run of the whole chain is longer than eight hours as the flow stands. With the new tree the partition's detailed routing took 11 to 12 min instead of 76.
+- Clock insertion delay of the signed-off hand-off: 745.3 ps on p20 and e12 against 600 ps. The new tree gives 558.7 ps and 90.7 ps of skew as routed (e15 with p24), and the row stays until a closed hand-off with it is measured. Inside the partition, p24 misses the specification's segment budget of 170 ps and 40 ps of spread by 17.6 and 9.8 ps, which the whole insertion absorbs.
+- Closure of both levels with the new tree. p24 as routed misses setup by 35.4 ps on the walker's key compare (OpenSTA on the flow's extraction). Its first closure round, with a hold margin of 15 ps, inserted 349 hold buffers and left 35 router markers at store 2's pins; the rounds set in `flow/partition/eco.mk` have not yet run clean on p24. The top's closure round and SLVT swap have not been run on e15.
+- One `make signoff` from a clean checkout. It was started at commit 8477102 and reached the partition's first closure round (partition to GDS in 29 min), where it was stopped on those markers (`runs/clock_tree.rst`). The top took about 2 h 20 min from synthesis to extraction in e15.
 
 ## Tools
 
