@@ -354,6 +354,11 @@ On the final report's extraction (``6_final.spef``), the late arrival at SS is 3
      - 558.7
      - 90.7
 
+.. image:: join_engine_routed_e15.png
+   :alt: e15 routed with p24 inside: the trunk from the southwest corner up the west channel and along the spine, the H-tree to the four stations, and each station's legs to the partition clock pins at the middle of their pin edges
+
+The picture is drawn from e15's and p24's final DEF by ``flow/scripts/layout_image.py``.
+
 The new tree meets the 600 ps limit by 41.3 ps and the skew limit by 9.3 ps. The earliest sink is the clk reset synchroniser's last stage, which leads its group by 60 ps on purpose, so it sets the skew. The figures hold for both levels as routed. Neither level has had its closure rounds, which keep the clock wires but add and resize cells beside them, so they have to be read again on the closed databases.
 
 Closure round 1 on p24, and make signoff from a clean checkout
