@@ -147,7 +147,7 @@ Inside the partition, the clock pin drives one root buffer, the root drives seve
 
 Each of the partition's 33 RTL clock gates serves a queue or result entry of 128 to 152 registers, which the placer spreads over up to 100 um, wherever their readers are. So the registers of each gate are split by location into clusters of 16 on average and 20 at most, and every cluster gets a copy of the gate at its centre, on the same clock, enable and test enable (``flow/partition/clock_gate_clones.tcl``, 304 copies). The 821 ungated registers are split into clusters in the same way and get a leaf buffer each (66). The gate copies are ``ICGx5_ASAP7_75t_SL`` and the leaf buffers ``BUFx4f_ASAP7_75t_SL``. As ``ICGx3_ASAP7_75t_SL`` (p23), which has the same clock pin load, the copies came 18 ps after the ungated leaves on average, and their registers saw up to 62 ps of clock slew at TT against 60. The memory leaf buffers are ``BUFx12f_ASAP7_75t_SL``, because the nearest row can lie some way from a macro's clock pin, and the root, quadrant and region buffers are ``BUFx24_ASAP7_75t_SL``. Each partition clock gate in the stations is an ``ICGx4_ASAP7_75t_SL``, sized for the wire from the pin to the root.
 
-At the top, each station tap drives its two partition clock gates, which sit in the spine at the partitions' clock pins, and the branches of the station's own flops and clock gates. The west end's branches hang on station 0's tap as well, so that every spine flop shares the trunk and the H-tree with the partitions and only the depth of its own leaf tree has to be matched. The tree builder makes the spine's leaf trees, and each spine leaf group is then delayed with SLVT delay buffers to the latest group, which is a partition's mean register arrival as its timing views carry it (573 delay buffers in e13).
+At the top, each station tap drives its two partition clock gates, which sit in the spine at the partitions' clock pins, and the branches of the station's own flops and clock gates. The west end's branches hang on station 0's tap as well, so that every spine flop shares the trunk and the H-tree with the partitions and only the depth of its own leaf tree has to be matched. The tree builder makes the spine's leaf trees, and each spine leaf group is then delayed with SLVT delay buffers to the latest group, which is a partition's mean register arrival as its timing views carry it, less 10 ps (546 delay buffers in e15). The 10 ps allow for the spine's leaf nets, which are routed on M2 and M3 but estimated at the tree stage with the trunk's M6 and M7 wire: in e14 they came 10.7 ps later against the partition pins than estimated.
 
 The skew limit is shared out as windows, not as means: every partition register must arrive inside one 60 ps window (40 ps inside a partition and 20 ps among the partition clock pins), and every spine flop inside the same window widened by 20 ps on either side.
 
