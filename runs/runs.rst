@@ -446,3 +446,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0
      - insertion 558.7 ps, skew 90.7 ps over all 57,466 clk sinks with p24 inside (``make check-clock``)
      - ``clock_tree.rst``
+   * - p24 ECO 1, hold margin 5 ps
+     - ``join_partition``, closure round 1 on p24 with a hold margin of 5 ps (31 hold buffers, 242 cells changed)
+     - ECO round (detailed routing not finished)
+     - +20.5 (global routes)
+     - 0
+     - +5.0 (global routes)
+     - not read
+     - 8 markers in iteration 16 (first try, stopped)
+     - the second try was still routing at 30 markers in iteration 11
+     - ``clock_tree.rst``
