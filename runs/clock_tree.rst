@@ -371,7 +371,7 @@ Closure round 1 on p24, and make signoff from a clean checkout
 
 Its first closure round started at 01:50 and was stopped at 02:41, in the 14th iteration of its detailed routing, with 35 markers left. The same round on the same database in a scratch build (``build_td``) went the same way: the router reached 35 markers in its 11th iteration and kept them. All 35 lie in one spot of about 2 x 2 um at store 2's pins (x 107 to 109 um, y 84 to 86 um), between the walker's store data nets (``u_walker/pair_entry``), store 2's address and enable nets and the nets of buffers that the round had inserted there. The round had found p24 at -35.4 ps of setup and -1.7 ps of hold, and with its hold margin of 15 ps it counted 1,426 hold endpoints and inserted 349 hold buffers (p23's round changed 766 cells in all, p24's 1,707). On global-route estimates it then read +0.9 ps of setup and +15.0 ps of hold.
 
-A second try cut the router off after 15 iterations, took the wires off the 29 nets named in the markers and routed again. That gave 235 markers, then 100 and 90, and was stopped. The retry is not in the flow. So the run of ``make signoff`` did not get past the partition's first closure round, and no sign-off verdict came out of it. The same round with a hold margin of 5 ps (p23's old last rounds used 5 ps) found 40 hold endpoints and inserted 31 buffers, changed 242 cells in all, and read +20.5 ps of setup and +5.0 ps of hold on global-route estimates. Its router went from 12,007 markers to 1,472, 848, 126, 56, 43, 42, 42, 30, 30 and 30 in its first 11 iterations, on 3 threads. A first try of it went on to 15 and then 8 markers in its 16th iteration, and was stopped to free cores for the top. The second had not finished when this record was written, so ``flow/partition/eco.mk`` keeps its margin of 15 ps until a route confirms the change.
+A second try cut the router off after 15 iterations, took the wires off the 29 nets named in the markers and routed again. That gave 235 markers, then 100 and 90, and was stopped. The retry is not in the flow. So the run of ``make signoff`` did not get past the partition's first closure round, and no sign-off verdict came out of it. The same round with a hold margin of 5 ps (p23's old last rounds used 5 ps) found 40 hold endpoints and inserted 31 buffers, changed 242 cells in all, and read +20.5 ps of setup and +5.0 ps of hold on global-route estimates. Its router went from 12,007 markers to 1,472, 848, 126, 56, 43, 42, 42, 30, 30 and 30 in its first 11 iterations, on 3 threads. A first try of it went on to 15 and then 8 markers in its 16th iteration, and was stopped to free cores for the top. The second went the same way to 8 markers and then to 6 in its 17th iteration, and still held 6 in its 21st when this record was written. So a hold margin of 5 ps takes the round from 35 stuck markers to 6 but not to none, and ``flow/partition/eco.mk`` keeps its margin of 15 ps until a route confirms a change.
 
 Not yet checked
 ---------------

@@ -453,6 +453,6 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0
      - +5.0 (global routes)
      - not read
-     - 8 markers in iteration 16 (first try, stopped)
-     - the second try was still routing at 30 markers in iteration 11
+     - 6 markers from iteration 17 on (second try, still routing at iteration 21)
+     - the first try was stopped at 8 markers in iteration 16
      - ``clock_tree.rst``
