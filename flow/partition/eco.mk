@@ -2,8 +2,11 @@
 
 # Repair margins: slew in percent, setup and hold in ps. Round 1 on p23 with
 # a slew margin of 10% repaired on global-route estimates and left 8 walker
-# pins at 334 ps at SS once routed, against 320.
-PARTITION_ECO_ARGS := ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15
+# pins at 334 ps at SS once routed, against 320. On p24 a hold margin of
+# 15 ps took 349 hold buffers and 1,707 changed cells and left +0.9 ps of
+# setup on global routes. With 5 ps it took 31 buffers and 242 cells and
+# left +20.5 ps, and round 2 repairs hold with a margin of 10 ps.
+PARTITION_ECO_ARGS := ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 
 # Clock buffers beyond the last M5 strap of a VDD rail move inside it
 PARTITION_ECO_ARGS += ECO_RAIL_NET=VDD

@@ -76,12 +76,33 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 # With ECO_KEEP_SIGNAL_WIRES, a last round that changes a few cells keeps
 # every wire that it does not touch, so that the rest of the block keeps its
 # extracted timing.
+#
+# A kept clock net that ends on a macro clock pin is routed again all the
+# same. On p24 the memory clock wire at store 2's clk pin, with the ce_in
+# and we_in pins beside it, left the router stuck at 6 to 35 markers in
+# that 2 um spot. Such a net runs a few microns from its buffer, so its
+# delay barely moves.
 set keep_clock [expr {[env_var_exists_and_non_empty ECO_KEEP_CLOCK_WIRES] && $::env(ECO_KEEP_CLOCK_WIRES)}]
 set keep_signal [expr {[env_var_exists_and_non_empty ECO_KEEP_SIGNAL_WIRES] && $::env(ECO_KEEP_SIGNAL_WIRES)}]
+proc reaches_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
 set destroyed 0
+set macro_clocks 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || $keep_signal || ($keep_clock && [$net getSigType] eq "CLOCK")} {
+    if {[$net isSpecial] || $keep_signal} {
         continue
+    }
+    if {$keep_clock && [$net getSigType] eq "CLOCK"} {
+        if {![reaches_macro $net]} {
+            continue
+        }
+        incr macro_clocks
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -89,7 +110,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-puts "eco: wires removed from $destroyed nets"
+puts "eco: wires removed from $destroyed nets, $macro_clocks of them macro clock nets"
 
 # Nets keep their extracted parasitics until a repair touches them, and a
 # touched net is then estimated from its global route. Without an estimate
