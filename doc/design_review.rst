@@ -26,7 +26,7 @@ The plan was checked against the requirements by working concrete cases through 
      - Station flops share a tap with the partition clock gates, about 180 ps earlier than the flops inside the partitions, so skew across all clk flops is 180 to 210 ps against 100 ps.
      - high
      - One latency target for every clk flop. The spine's leaf trees are built deeper by the partition's internal insertion delay.
-     - The flat insertion-delay and skew script on the routed top (not run yet); flat hold of the station-to-partition paths at FF.
+     - ``make check-clock`` on the routed top (skew 89.4 ps on e12 with p20, 90.7 ps on e15 with p24); flat hold of the station-to-partition paths at FF (``make flat-timing``).
    * - R4
      - A short ``rst_n`` pulse while on drops ``pwr_req`` for a few nanoseconds. The sequencer raises it again, sees the old ``pwr_good`` still high and opens the clamps, while the regulator, which saw the request fall, removes the rail microseconds later.
      - high
@@ -36,7 +36,7 @@ The plan was checked against the requirements by working concrete cases through 
      - The clamp-enable and ``pwr_req`` flops sit in the scan chains. Shifting ones closes the clamps and forces every partition ``scan_out`` low, and ``pwr_req`` toggles at the scan clock rate.
      - high
      - Clamp enable is the flop AND NOT ``scan_mode``, and ``pwr_req`` is the flop OR ``scan_mode``, both fixed by case analysis in the shift constraints. ``scan_en`` is a buffered net and never registered.
-     - The scan shift simulation through every chain (not built yet); sign-off of the shift mode.
+     - The scan shift simulation through every chain (passes on e12 with p20, 16 top and 2 partition chains); sign-off of the shift mode.
    * - R6
      - After a command the request toggle and its clk-side copy are both 1. ``rst_n`` alone clears the copy, the edge detector sees a new request and the command runs again as the host starts its next batch. ``presetn`` alone does the same from the other side.
      - high
@@ -61,7 +61,7 @@ The plan was checked against the requirements by working concrete cases through 
      - The 870 stream pins need more than the 838 slots that the spine's 46 um west edge gives on M4 and M6, and the lane bus, result lanes and clock trunk need the same tracks there.
      - medium
      - The stream pins are spread over a 70 um band (the spine and 12 um either side), with the APB, regulator and scan pins outside it.
-     - The top's pin placement script and a global route of the top with no overflow at the west end (global route not run yet).
+     - The top's pin placement script and a global route of the top with no overflow (e6 onwards, ``runs/join_engine_top.rst``).
    * - S1
      - ``presetn`` falls just before a clk edge after an earlier command left both toggles at 1. The asynchronously asserted synchroniser output is used as data by the handshake flops, so one captures 0 while its delayed copy still holds 1, and the edge detector reports a new command.
      - high

@@ -88,14 +88,14 @@ Clock          Frequency  Use
 ``scan_clk``   100 MHz    scan shift and capture, through the test clock muxes
 =============  =========  ==============================================================
 
-The three clocks are asynchronous. Crossings between ``pclk`` and ``clk`` use two-flop synchronisers for levels (``ENGINE_ON``), a toggle handshake for commands, and held data qualified by a synchronised toggle for status and statistics. ``pwr_good`` and both resets are asynchronous inputs, and ``pwr_req`` comes from a ``clk`` flop.
+The three clocks are asynchronous. Crossings between ``pclk`` and ``clk`` use two-flop synchronisers for levels (``ENGINE_ON``), a toggle handshake for commands, and held data qualified by a synchronised toggle for status and statistics. ``pwr_good`` and both resets are asynchronous inputs, and ``pwr_req`` comes from a ``clk`` flop (ORed with ``scan_mode``, see Power domains).
 
 All datapath flops use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` and ``presetn`` each go through an asynchronous-assert synchroniser, which is left out of the scan chains. Each reset is also brought into the other clock domain, where two plain flops follow the synchroniser before it drives any synchronous reset, and command pulses are masked while it is asserted. So a reset can drop a command in flight but never create one.
 
 Power domains
 -------------
 
-The partitions are on ``VDD_JN``, which the board regulator switches, and everything else is on ``VDD``. Isolation clamps are ordinary AND gates from the kit, powered from ``VDD`` and placed in the stations on every partition output, ``scan_out`` and status included. All partition outputs are active high, so no OR clamp is needed. The partition clock gates are on ``VDD`` as well. Memory contents are lost at power-off, and every power-up clears the directories.
+The partitions are on ``VDD_JN``, which the board regulator switches, and everything else is on ``VDD``. Isolation clamps are ordinary AND gates from the kit, powered from ``VDD`` and placed in the stations on every partition output that the spine reads, ``scan_out`` and status included. The three partition bits of ``result_data``, which the partition leaves at zero for the station to fill, end at the station unread and have no clamp. All partition outputs are active high, so no OR clamp is needed. The partition clock gates are on ``VDD`` as well. Memory contents are lost at power-off, and every power-up clears the directories.
 
 The clamp enable is the sequencer's flop AND NOT ``scan_mode``, and ``pwr_req`` is its flop OR ``scan_mode``, so scan shift never closes a clamp or drops the rail. ``VDD_JN`` must be up before ``scan_mode`` rises.
 

@@ -154,7 +154,7 @@ The worst setup slack at this stage reads -14.6 ps on placement parasitics. The 
     326.2         clock_station_3_1/Y    BUFx12f        station 3's tap
     357.4         partition gate         ICGx4 (SL)     to u_partition_7/clk
 
-The latest groups before the delays are the partitions of stations 0 and 1 (530.5 ps, counted with the partition's mean of 165 ps), and 573 delay buffers bring every group to 521.0 to 537.9 ps. The reset synchroniser is then moved 45.5 ps ahead of them, as ``ENGINE_RESET_LEAD`` asks. The partition registers come at the pin plus 144 to 186 ps, so the latest sink is estimated at about 362 + 186 = 548 ps, with the spine's latest at 545.2 ps: about 550 ps of insertion against 600 ps.
+The latest groups before the delays are the partitions of stations 0 and 1 (530.5 ps, counted with the partition's mean of 165 ps), and 573 delay buffers bring every group to 521.0 to 537.9 ps. The reset synchroniser is then moved 45.5 ps ahead of them, where ``ENGINE_RESET_LEAD`` asks for 60 ps. The partition registers come at the pin plus 144 to 186 ps, so the latest sink is estimated at about 362 + 186 = 548 ps, with the spine's latest at 545.2 ps: about 550 ps of insertion against 600 ps.
 
 Spine cells after the tree, from each run's ``4_cts.odb`` (physical cells aside)::
 

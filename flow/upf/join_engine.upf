@@ -31,8 +31,10 @@ create_power_domain PD_JOIN -supply {primary ss_join} -elements {
 # Isolation
 #
 # The clamps are AND2 cells instantiated in the stations' RTL (isolation_and),
-# one on every partition output, scan_out and status included. Every
-# partition output is active high, so each clamps to 0. The enable is low
+# one on every partition output that the spine reads, scan_out and status
+# included. The three partition bits of result_data end unread at the
+# station and have none. Every partition output is active high, so each
+# clamps to 0. The enable is low
 # while clamp_open is low, which the sequencer drives from partition_clamp and
 # which scan_mode overrides.
 set_isolation iso_join -domain PD_JOIN -applies_to outputs \

@@ -58,7 +58,7 @@ Closed: the specification and interface (`doc/`), the design review table with i
 
 Open (figures in `signoff/pending`):
 - Clock insertion delay of the signed-off hand-off: 745.3 ps on p20 and e12 against 600 ps. The new tree gives 558.7 ps and 90.7 ps of skew as routed (e15 with p24), and the row stays until a closed hand-off with it is measured. Inside the partition, p24 misses the specification's segment budget of 170 ps and 40 ps of spread by 17.6 and 9.8 ps, which the whole insertion absorbs.
-- Closure of both levels with the new tree. p24 as routed misses setup by 35.4 ps on the walker's key compare (OpenSTA on the flow's extraction). Its first closure round, with a hold margin of 15 ps, inserted 349 hold buffers and left 35 router markers at store 2's pins; the rounds set in `flow/partition/eco.mk` have not yet run clean on p24. The top's closure round and SLVT swap have not been run on e15.
+- Closure of both levels with the new tree. p24 as routed misses setup by 35.1 ps on the walker's key compare (OpenSTA on the flow's extraction). Its first closure round, with a hold margin of 15 ps, inserted 349 hold buffers and left 35 router markers at store 2's pins; the rounds set in `flow/partition/eco.mk` have not yet run clean on p24. The top's closure round and SLVT swap have not been run on e15.
 - One `make signoff` from a clean checkout. It was started at commit 8477102 and reached the partition's first closure round (partition to GDS in 29 min), where it was stopped on those markers (`runs/clock_tree.rst`). The top took about 2 h 20 min from synthesis to extraction in e15.
 
 ## Tools
@@ -73,13 +73,13 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the directory update proof (`make formal`), the partition through global placement with its two checks (floorplan, scan chains and constraints) and early sign-off, and early sign-off of the top on its synthesised netlist.
 
-`make -k signoff` builds both levels to GDS, runs the sign-off command at each level and then the own scripts on the routed results. It takes hours. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the two closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`. Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
+`make -k signoff` builds both levels to GDS, runs the sign-off command at each level and then the own scripts on the routed results. It takes hours. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the two closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes for the chip team (`doc/integration.rst`) |
 | `rtl/` | `partition/`, `spine/`, `common/` (wrappers, package), `macro_models/` (behavioural models of the two macros) |
 | `tb/` | top-level testbench |
 | `model/` | reference model, case generator, queueing model |
