@@ -264,6 +264,7 @@ include tests/four_state/four_state.mk
 include tests/power_off/power_off.mk
 include tests/scan/scan.mk
 include flow/checks/checks.mk
+include flow/handoff/handoff.mk
 include flow/irmaps/irmaps.mk
 
 $(ENGINE_PARTITION_VIEWS)/join_partition_slow.lib $(ENGINE_PARTITION_VIEWS)/join_partition_fast.lib: \

@@ -12,19 +12,21 @@ The signed-off hand-off is the partition run p20 with the top run e12 around it.
 
 The flow of the present checkout builds a new clock tree at both levels (runs p24 and e15). As routed, it gives 558.7 ps of insertion and 90.7 ps of skew, but neither level has had its closure rounds with it, and p24 still misses setup. The design is not signed off with the new tree. A build from this checkout therefore gives the new tree, and not the signed-off databases.
 
+``make handoff`` writes every view of both levels from the final databases into ``build/handoff/``, with a manifest that gives each file's size and SHA-256, the commit and the sign-off verdict of the database it was written from. It never rebuilds a database.
+
 =========================  ==============================================  ==================================================
 View                       ``join_partition``                              ``join_engine``
 =========================  ==============================================  ==================================================
-GDS                        final GDS of the hand-off round                 final GDS, merged with the partition's
-Netlist                    final netlist                                   final netlist, partitions as instances
-SPEF                       final extraction                                final extraction
-LEF                        abstract (``make partition-views``)             not yet written by the flow
-Liberty                    slow, typical and fast models                   not yet written by the flow
-SDC                        ``flow/sdc/join_partition.sdc``                 ``flow/sdc/join_engine.sdc``
-UPF                        ``flow/upf/join_partition.upf``                 ``flow/upf/join_engine.upf``
+GDS                        final GDS                                       final GDS, with the partition's merged in
+Netlist                    with and without supply pins                    with and without supply pins, partitions as instances
+SPEF                       the flow's extraction, one file a corner        the flow's extraction, one file a corner
+LEF                        abstract                                        abstract, with supply pins on the M9 straps
+Liberty                    SS, TT and FF                                   SS, TT and FF
+SDC                        func and shift                                  func, off and shift
+UPF                        ``join_partition.upf``                          ``join_engine.upf``
 =========================  ==============================================  ==================================================
 
-The memory macros have no layout in the kit, so both GDS files hold empty cells for them (see Memory models). Both SDC files take the mode from ``SIGNOFF_MODE`` (``func``, ``off`` or ``shift``) and source the procedure ``at_mean_arrival`` from the sign-off command's installation (``/opt/signoff/sdc.tcl``). A chip-level tool that reads them must provide that procedure, or take the budgets below as plain numbers.
+The memory macros have no layout in the kit, so both GDS files hold empty cells for them (see Memory models). ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction. Each Liberty view is written in an OpenROAD session of its own, from constraints that leave the clock pins undriven. Its setup and clock-to-output arcs include the clock insertion, so the views must be timed with propagated clocks. The top's slow view, read back against the routed top at the stream ports, agreed within 4.33 ps (``runs/handoff.rst``). The hand-off SDC files are written by ``write_sdc`` from the routed database at SS, one for each mode, with the port budgets already resolved. The source constraints in ``flow/sdc/`` instead take the mode from ``SIGNOFF_MODE`` and source the procedure ``at_mean_arrival`` from the sign-off command's installation (``/opt/signoff/sdc.tcl``).
 
 Outline and pins
 ----------------
@@ -412,9 +414,6 @@ What is open
    * - A full ``make signoff`` from a clean checkout
      - stopped in the partition's first closure round, with no verdict
      - ``runs/clock_tree.rst``
-   * - Abstract and timing model of the top
-     - not yet written by the flow
-     -
    * - Real memory macros
      - the kit's fake models only (see Memory models)
      -
