@@ -64,6 +64,55 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 
+# Macro pin edges
+#
+# On p24 the router was left with 10 to 38 markers after 12 iterations,
+# all within 5 um of store 2's top pins, where the walker's nets from the
+# channel turn round the store's corner into the band. The base route had
+# 4 markers there from its 6th to its 15th iteration. The global route is
+# therefore given ECO_PIN_EDGE_ADJUSTMENT less room on M2 to M5 in the
+# keep-out strip in front of each macro's pins, so that passing nets keep
+# out of it.
+if {[env_var_exists_and_non_empty ECO_PIN_EDGE_ADJUSTMENT]} {
+    set strip [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        # The kit's macros keep their signal pins on the master's west edge
+        set west_pins 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                foreach mpin [$mterm getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        if {[$shape xMin] == 0} {
+                            incr west_pins
+                        }
+                    }
+                }
+            }
+        }
+        if {$west_pins == 0} {
+            error "eco: [$inst getName] has no pin on its master's west edge"
+        }
+        set box [$inst getBBox]
+        switch [$inst getOrient] {
+            R0 - MX { set x_min [expr {[$box xMin] - $strip}]; set x_max [$box xMin] }
+            MY - R180 { set x_min [$box xMax]; set x_max [expr {[$box xMax] + $strip}] }
+            default { error "eco: [$inst getName] is placed [$inst getOrient]" }
+        }
+        set die [$block getDieArea]
+        set region [lmap value [list [expr {max($x_min, [$die xMin])}] [expr {max([$box yMin] - $strip, [$die yMin])}] \
+            [expr {min($x_max, [$die xMax])}] [expr {min([$box yMax] + $strip, [$die yMax])}]] {
+            expr {double($value) / $dbu}
+        }]
+        foreach layer {M2 M3 M4 M5} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(ECO_PIN_EDGE_ADJUSTMENT)
+        }
+        puts "eco: pin edge of [$inst getName] at [format {%.2f %.2f %.2f %.2f} {*}$region] adjusted"
+    }
+}
+
 # Every signal net is routed again, from a global route made afresh, since
 # routing only the touched nets stopped twice on p15 with DRT-1231 (no
 # access point) on pins of cells that had not moved, beside ones that had.
@@ -431,6 +480,12 @@ if {[env_var_exists_and_non_empty ECO_MEMORY_LEAF_SLEW]} {
 # on a leaf clock buffer 3 um out on such an end, where the rows above and
 # below read a tenth of it. A clock buffer beyond the last strap of its
 # rail moves along its row to just inside that strap.
+#
+# A buffer that drives a macro clock pin stays by its pin. On p24,
+# clock_memory_7 moved 3.8 um into the channel beside store 2, and its
+# clk wire then ran along the rows in front of the store's top pins, where
+# the walker's nets turn round the store's corner. The router was left
+# with 16 markers there after 12 iterations.
 if {[env_var_exists_and_non_empty ECO_RAIL_NET]} {
     set straps {}
     set rails {}
@@ -451,7 +506,7 @@ if {[env_var_exists_and_non_empty ECO_RAIL_NET]} {
         if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
             continue
         }
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![string match BUF* [[$inst getMaster] getName]] || [reaches_macro [$output getNet]]} {
             continue
         }
         set box [$inst getBBox]
@@ -657,10 +712,27 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
 # A pin left without an access point stops the router, in its first steps
 # or in a later iteration. The nets of that pin's cell are then routed again
 # too, and the router starts over, up to ECO_ROUTE_ATTEMPTS times.
+#
+# A stop in the middle of an iteration leaves that iteration's wires in
+# the database, and the next attempt would take them as routed: on e15 the
+# second attempt kept the 2,110 violations that the first had reached. So
+# every net that was unrouted before the first attempt loses its wires
+# again before the next.
 set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
+set to_route {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+        lappend to_route $net
+    }
+}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
         break
+    }
+    foreach net $to_route {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     # The error carries only its code, and the pin is named in the log
     set pin_name ""
@@ -691,6 +763,15 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
+}
+
+# The router ends its 64 iterations without an error even when markers are
+# left, so the round stops here on any marker in its report.
+set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+    error "eco: $markers router markers left, listed in eco_route_drc.rpt"
 }
 
 filler_placement $::env(FILL_CELLS)
