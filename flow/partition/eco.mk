@@ -11,8 +11,14 @@ PARTITION_ECO_ARGS := ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 # Clock buffers beyond the last M5 strap of a VDD rail move inside it
 PARTITION_ECO_ARGS += ECO_RAIL_NET=VDD
 
-# Six threads, beside a top run of eight on this 15-core machine
-PARTITION_ECO_ARGS += NUM_CORES=6
+# Half the global-route room in the keep-out strips in front of the macro
+# pins. Round 1 on p24 without it held 8 to 38 markers at store 2's top
+# pins after 12 to 31 router iterations, and with it routed clean in 8.
+PARTITION_ECO_ARGS += ECO_PIN_EDGE_ADJUSTMENT=0.5
+
+# Four threads, as the rounds ran when they were checked, since the
+# router's result depends on its thread count
+PARTITION_ECO_ARGS += NUM_CORES=4
 
 # Round 1 keeps the clock tree as built and routed. Every leaf cell of the
 # tree drives at most 20 registers from the middle of its cluster, so no
