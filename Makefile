@@ -144,13 +144,15 @@ partition-timing: $(PARTITION_RESULTS)/3_place.odb
 # Closure ECO on the routed partition: rounds of flow/scripts/eco.tcl, each
 # followed by the flow's final report, in a folder of its own. Round 1
 # repairs slew, setup and hold against the routed extraction and routes the
-# signal nets again, and round 2 does the same on round 1's extraction. The
-# clock wires stay as routed. The views, the sign-off and the own checks read
-# round 2's result.
+# signal nets again, and round 2 does the same on round 1's extraction. Round 3
+# swaps cells for setup and buffers hold against round 2's extraction, and
+# routes only the nets that it touches. The clock wires stay as routed. The views, the sign-off and the own
+# checks read round 3's result.
 include flow/partition/eco.mk
 PARTITION_ECO := $(PARTITION_BUILD)/eco
 PARTITION_ECO_2 := $(PARTITION_BUILD)/eco_2
-PARTITION_FINAL := $(PARTITION_ECO_2)
+PARTITION_ECO_3 := $(PARTITION_BUILD)/eco_3
+PARTITION_FINAL := $(PARTITION_ECO_3)
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
 	test -s $@
@@ -175,13 +177,14 @@ $(3)/6_final.odb: $(2)/6_final.odb flow/scripts/eco.tcl flow/partition/eco.mk fl
 endef
 $(eval $(call partition_eco_round,1,$(PARTITION_RESULTS),$(PARTITION_ECO),full))
 $(eval $(call partition_eco_round,2,$(PARTITION_ECO),$(PARTITION_ECO_2),full,$(PARTITION_ECO_2_ARGS)))
+$(eval $(call partition_eco_round,3,$(PARTITION_ECO_2),$(PARTITION_ECO_3),last,$(PARTITION_ECO_3_ARGS)))
 
 define partition_eco_gds
 $(1)/6_final.gds: $(1)/6_final.odb
 	$(PARTITION_ORFS) RESULTS_DIR=$(1) LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports do-gds
 	test -s $$@
 endef
-$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2),$(eval $(call partition_eco_gds,$(round))))
+$(foreach round,$(PARTITION_ECO) $(PARTITION_ECO_2) $(PARTITION_ECO_3),$(eval $(call partition_eco_gds,$(round))))
 
 .PHONY: partition-eco
 partition-eco: $(PARTITION_FINAL)/6_final.gds

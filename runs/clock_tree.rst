@@ -373,7 +373,97 @@ Its first closure round started at 01:50 and was stopped at 02:41, in the 14th i
 
 A second try cut the router off after 15 iterations, took the wires off the 29 nets named in the markers and routed again. That gave 235 markers, then 100 and 90, and was stopped. The retry is not in the flow. So the run of ``make signoff`` did not get past the partition's first closure round, and no sign-off verdict came out of it. The same round with a hold margin of 5 ps (p23's old last rounds used 5 ps) found 40 hold endpoints and inserted 31 buffers, changed 242 cells in all, and read +20.5 ps of setup and +5.0 ps of hold on global-route estimates. Its router went from 12,007 markers to 1,472, 848, 126, 56, 43, 42, 42, 30, 30 and 30 in its first 11 iterations, on 3 threads. A first try of it went on to 15 and then 8 markers in its 16th iteration, and was stopped to free cores for the top. The second went the same way to 8 markers and then to 6 in its 17th iteration, and still held 6 in its 21st when this record was written. So a hold margin of 5 ps takes the round from 35 stuck markers to 6 but not to none, and ``flow/partition/eco.mk`` keeps its margin of 15 ps until a route confirms a change.
 
+The corner of store 2
+---------------------
+
+A second ``make -j 2 -k signoff`` from a clean clone, at commit c93bece, took the partition to its first GDS in about 32 min (synthesis 0:40, floorplan 0:18, global placement 2:36, tree 1:00, global route 9:15, detailed route 15:31, final report 1:41). Its first closure round changed the same 285 cells as the scratch copy of the round beside it, which had the same inputs, and both were stopped once the scratch copy showed where it was going. That run gave no verdict either.
+
+A copy of the round was cut off after 12 router iterations, so that it would write its markers. The 16 markers all lie within 5 um of store 2's top pins, where the store's pin edge meets the band above the stores (x 108.2 to 108.7 um, y 80.1 to 85.7 um). Ten are shorts, seven of them between a wire and the store's own obstruction on M2 to M4, and the nets are the walker's (``u_walker/pair_entry``, the pending words' nets that run from the channel to buffers in the band) and store 2's address and data nets. Those walker nets come up the channel between stores 2 and 3 and turn west round the store's corner. p24's own route had 4 markers in the same place from its 6th to its 15th iteration, and cleared them in its 16th, so the corner was already the hardest spot of the partition before any closure round.
+
+The round had also moved 9 clock buffers off rail ends, among them ``clock_memory_7``, which drives store 2's clk pin and went 3.8 um into the channel, with a ``BUFx12f`` wire buffer from the slew repair just above the store's corner. Three tries, each on its own copy of the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Markers by iteration
+     - Outcome
+   * - diagnosis
+     - as committed at c93bece
+     - 12,411, 1,486, 936, 136, 67 ... 16 at the 12th
+     - cut off at the 12th
+   * - A
+     - no clock buffer moved off a rail end
+     - 12,447, 1,368, 959, 68 ... 10 at the 12th, 8 from the 21st to the 31st
+     - stopped at the 31st, all 8 at the corner
+   * - B
+     - buffers that drive a macro stay by their pin (4 moved)
+     - 12,243, 1,388, 882, 120 ... 38 at the 10th
+     - stopped for try C
+   * - C
+     - B, with the global route given half its room on M2 to M5 in the 2.16 um keep-out strip in front of each macro's pins (``ECO_PIN_EDGE_ADJUSTMENT``)
+     - 13,562, 1,779, 1,044, 168, 9, 8, 8, 0 at the 8th
+     - routed clean
+
+Try C is the round that ``flow/partition/eco.mk`` now runs, on four threads, since the router's result depends on its thread count. Its repair changed 280 cells (4 clock buffers moved off rail ends, the memory clock buffers left by their pins), and read +20.5 ps of setup and +5.0 ps of hold on global-route estimates. Routed and extracted, OpenSTA at SS gave a different picture::
+
+    worst slack max -84.6      (p24 before the round: -35.1)
+    tns max -7843.1
+    u_results/g_entry[1].u_clock_gate/u_cell_clone_6/ENA   -84.6   from u_probe_queue/oldest_index[0]
+    u_walker/_6596_/B   slew 404.6 ps against 320, and 19 more walker pins over
+
+Hold at FF was met (+4.1 ps). The worst path has three long wires (102 ps from ``u_probe_queue/_6313_`` to ``u_walker/_6043_``, with 317.5 ps of slew at its end, 62.9 ps after ``u_probe_queue/wire3733`` and 23.8 ps into the gate copies' enable). A full round routes every signal net again, but repairs against the extraction of the wires it then takes off, so a route that differs from the old one, as this one does round the strips, shows up only in the next round's extraction. Round 2 repairs against round 1's extraction with the same strips.
+
+Round 2, with the same strips and margins of 30%, 15 ps and 10 ps, read p24 after round 1 at -85.3 ps. It inserted 155 buffers for slew, 12 for setup and 172 for hold (1,016 cells changed) and read +16.5 ps of setup and +10.0 ps of hold on global-route estimates. Its router went from 15,266 markers to 1,739, 1,089, 181, 21, 4, 4 and none in its 8th iteration. The sign-off command's timing, layout, deck and logic groups on it (``--only timing,layout,decks,logic``, called p24 r2 below) passed everything but setup at SS::
+
+    FAIL  slack   fail setup/func/SS: -0.024353 ns (at least 0), u_walker/read_address[0]$_DFFE_PP_/QN
+                  to u_walker/compare_key[20]$_DFFE_PN_/D; 8 of 12267 endpoints miss, by 0.08709 ns in all
+    SIGNOFF FAIL signoff_r2C (not signed off): 20 passed; failed: slack
+
+==============================  =============  ===========  ============
+Figure                          Limit          p20          p24 r2
+==============================  =============  ===========  ============
+Setup at SS                     0              +1.5 ps      -24.4 ps (8 endpoints)
+Hold, worst corner              0              +6.2 ps      +8.7 ps (FF)
+Clock slew at TT                60 ps          55.9 ps      43.5 ps
+Port skew                       50 ps          31.2 ps      24.1 ps
+IR drop                         0.8%           0.70%        0.68%
+Router markers, DRC, LVS        none           none         none
+Placed cells                                   28,274       25,783
+==============================  =============  ===========  ============
+
+The failing paths are register to register, from the walker's ``read_address[0]`` through the pair's read select (``g_pair[1].u_pair/place2222`` and ``place2221`` drive 58 and 54 pins) and two ``BUFx12f`` wire buffers of about 17 fF each to the key compare flops. The worst register to memory path is -8.8 ps, into store 1's ``addr_in[7]``. Every other class has at least +10 ps at SS, and hold is +8.7 ps at worst, at the input stream registers.
+
+Round 3, as the p20 rounds ran it (every untouched wire kept, the wires of cells within 1 um of a changed cell taken off, margins of 30%, 20 ps and 5 ps), found 22 slew violations and 39 setup endpoints in p24 r2's extraction. It inserted 7 buffers and resized 11 cells, read +23.7 ps on its estimates, changed 18 cells and routed clean in 4 iterations. OpenSTA on its extraction then gave -27.3 ps at SS, no better than before the round. In a round that keeps its wires, a net that the repair touches is estimated from placement, which leaves out the detours round the stores, so the buffered walker nets read short.
+
+The same round with setup repaired by cell swaps of the same footprint only (``ECO_MODE=last``) resized 21 cells (11 larger, 10 to a faster threshold voltage), changed 13 cells in all with its hold buffers, took the wires off 622 neighbouring nets and routed clean in 6 iterations (3,377, 119, 41, 3, 3, none). OpenSTA on its extraction gave +2.4 ps of setup at SS and +9.6 ps of hold at FF, with no slew over its limit. The sign-off command's timing, layout, deck and logic groups then passed all 21 of their checks on it (called p24 r3)::
+
+    figures: ... setup_slack_ns=0.002073 hold_slack_ns=0.009285 ...
+    SIGNOFF PARTIAL signoff_r3D (not signed off): 21 passed; not applicable: frozen, antenna;
+      not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+=======================  ==========  ==============  ============
+Figure                   p20         p24 r2          p24 r3
+=======================  ==========  ==============  ============
+Setup at SS              +1.5 ps     -24.4 ps        +2.1 ps
+Hold, worst corner       +6.2 ps     +8.7 ps (FF)    +9.3 ps (FF)
+Clock slew at TT         55.9 ps     43.5 ps         43.5 ps
+Port skew                31.2 ps     24.1 ps         25.4 ps
+IR drop                  0.70%       0.68%           0.68%
+Placed cells             28,274      25,783          25,783
+=======================  ==========  ==============  ============
+
+The function groups (bench, coverage, mutants, and the bench on the final netlist) were not run on it. ``flow/partition/eco.mk`` now runs this as round 3, and the partition's final result is round 3's (``build/join_partition/eco_3``).
+
+The top's round on e15
+----------------------
+
+The top's closure round (``flow/engine/eco.mk``) was run on e15 with p24's routed views. Its repair changed 115 cells (107 hold buffers, 2 output ports buffered) and took the wires off 2,117 neighbouring nets. The router stopped in its first pass on a pin without access point (``u_ingress/head_data[245]``, SE), at 2,110 markers, and the flow's retry routed that cell's nets afresh and started again. The second attempt went 8,698, 2,885, 2,825, 2,115, 2,112 and then held 2,110 markers to its 64th iteration, and the round went on to its final report and GDS as if it had routed clean.
+
+At first this looked like the stopped attempt's wires left in the database, and the retry now takes them off, but a second run of the round gave the same sequence and the same 2,110 markers, so that was not the cause. The sign-off command's routing check passes on e15 as routed, before the round. So the markers are made by the round: 1,161 of them lie in the spine's west 100 um, where the stream pins and the ingress are, and 815 more along the spine. They are shorts and spacing faults between signal nets and with ``VDD`` and ``VSS`` on M2 to M6, whose wires the round keeps. Every round now stops on any marker left in its report (``eco: 2110 router markers left, listed in eco_route_drc.rpt``), so a round like this one can no longer reach the sign-off.
+
 Not yet checked
 ---------------
 
-The closure rounds were tried on p23 only. p24's rounds, and the top with p24 inside, are built by ``make signoff`` from a clean checkout (``runs/release.rst``). The enable timing of the gate copies has been read only through the sign-off's setup check and OpenSTA on the rounds' extraction.
+The partition's three rounds have run only in scratch builds, on p24 from the scratch build ``build_td``, and round 3 only as ``ECO_MODE=last`` on p24 r2. The sign-off command has not run on round 3's result in full (its function groups, the record and the levels check are left out), and no views have been written from it. The top has not been built on those views, and its closure round does not yet route. No ``make signoff`` from a clean checkout has reached a verdict with the new tree. The enable timing of the gate copies has been read only through the sign-off's setup check and OpenSTA on the rounds' extraction.

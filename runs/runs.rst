@@ -456,3 +456,73 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 6 markers from iteration 17 on (second try, still routing at iteration 21)
      - the first try was stopped at 8 markers in iteration 16
      - ``clock_tree.rst``
+   * - p24 ECO 1, try A
+     - ``join_partition``, round 1 on p24 (hold margin 5 ps) with no clock buffer moved off a rail end
+     - ECO round (stopped in detailed routing)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 8 markers at store 2's corner from iteration 21 to 31
+     - stopped at iteration 31
+     - ``clock_tree.rst``
+   * - p24 ECO 1, try B
+     - ``join_partition``, round 1 on p24 with the memory clock buffers left by their pins
+     - ECO round (stopped in detailed routing)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 38 markers at store 2's corner at iteration 10
+     - stopped for try C
+     - ``clock_tree.rst``
+   * - p24 ECO 1, try C
+     - ``join_partition``, try B with half the global-route room in the keep-out strips in front of the macro pins (the flow's round 1)
+     - ECO round, extraction
+     - -84.6
+     - -7,843.1
+     - +4.1 (FF)
+     - 0 (global route)
+     - 0 (routed clean in 8 iterations)
+     - 280 cells changed; slew 404.6 ps at SS on a walker pin, 20 pins over 320 ps
+     - ``clock_tree.rst``
+   * - p24 r2
+     - ``join_partition``, round 2 on try C (slew 30%, setup 15 ps, hold 10 ps, same strips)
+     - ECO round, GDS, sign-off without the function groups
+     - -24.4 (8 endpoints)
+     - -87.1
+     - +8.7 (FF)
+     - 0 (global route)
+     - 0 router markers, DRC and LVS pass
+     - 1,016 cells changed, 25,783 placed; IR 0.68%, clock slew 43.5 ps at TT, port skew 24.1 ps
+     - ``clock_tree.rst``
+   * - p24 r3, buffering
+     - ``join_partition``, round 3 on p24 r2 keeping untouched wires, with slew and setup buffering
+     - ECO round, extraction
+     - -27.3
+     - -99.2
+     - +9.5 (FF)
+     - 0 (global route of touched nets)
+     - 0
+     - 18 cells changed, 7 buffers estimated from placement
+     - ``clock_tree.rst``
+   * - p24 r3
+     - ``join_partition``, round 3 on p24 r2 keeping untouched wires, setup by cell swaps only (the flow's round 3)
+     - ECO round, GDS, sign-off without the function groups (21 checks pass)
+     - +2.1
+     - 0
+     - +9.3 (FF)
+     - 0 (global route of touched nets)
+     - 0
+     - 21 cells resized, 13 changed in all
+     - ``clock_tree.rst``
+   * - e15 ECO 1
+     - ``join_engine``, the closure round on e15 (p24's routed views), run twice
+     - ECO round, stopped on markers
+     - not read
+     - not read
+     - not read
+     - 0 (global route of touched nets)
+     - 2,110 markers from iteration 5 to 64 in both runs
+     - 115 cells changed, 2,117 neighbouring nets routed again; e15 as routed passes the sign-off's routing check
+     - ``clock_tree.rst``

@@ -3,8 +3,8 @@ design = "designs/join_partition.json"
 
 [files]
 synth = "build/join_partition/results/1_2_yosys.v"
-odb = "build/join_partition/eco_2/6_final.odb"
-gds = "build/join_partition/eco_2/6_final.gds"
+odb = "build/join_partition/eco_3/6_final.odb"
+gds = "build/join_partition/eco_3/6_final.gds"
 
 # The kit's views stand for the macros, with our own behavioural models.
 [[macro]]

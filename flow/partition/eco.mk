@@ -36,3 +36,14 @@ PARTITION_ECO_ARGS += ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_SDC_FIRST=0
 # rebuffered 79 um walker net, repaired 10% under the slew limit, came out
 # at 354 ps at SS once routed, so slew is repaired 30% under it.
 PARTITION_ECO_2_ARGS := ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10
+
+# Round 3 keeps every wire that it does not touch and repairs setup by cell
+# swaps of the same footprint only, so it works on round 2's extraction of
+# the very wires that stay. On p24 round 2 left setup at -24.4 ps on the
+# walker's key compare. The same round with buffering as well inserted 7
+# buffers, which it estimated from placement, and ended at -27.3 ps. With
+# swaps only it resized 21 cells and ended at +2.4 ps. A route that stops
+# on a pin without access point is tried again, with that cell's nets
+# routed afresh.
+PARTITION_ECO_3_ARGS := ECO_KEEP_SIGNAL_WIRES=1 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
+PARTITION_ECO_3_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4

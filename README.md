@@ -6,7 +6,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 **Status: not signed off.** Both levels are routed to GDS, and each passes its sign-off run in every mode with SIGNOFF PASS: the partition as run p20 (28 checks, four closure ECO rounds on p15) and the top as run e12 with p20 inside (29 checks, a closure ECO round on e9 and an SLVT swap of two slow drivers). The project's own scripts pass on the routed results (flat timing of both levels in every mode at SS and FF, scan shift, four-state and power-off simulations, utilisation, SLVT share, IR sum and clock skew), except for clock insertion delay: the late arrival over all `clk` flops is 745.3 ps against 600 ps. That miss stands in `signoff/pending`.
 
-The flow of this commit builds a new clock tree at both levels, and as routed it meets the insertion limit: `make check-clock` on the top e15 with the partition p24 in every instance gives 558.7 ps of insertion and 90.7 ps of skew over all 57,466 `clk` sinks (`runs/clock_tree.rst`). The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros and four over the band above them (`flow/partition/clock_tree.tcl`); p24's sinks come 137.8 to 187.6 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`) and reaches the partition clock pins at 346.0 to 366.5 ps, against 433 to 444 ps in e12. Neither level has been closed with the new tree: p24 misses setup by 35.4 ps before its closure rounds, and its first round's router stopped on markers at one store's pins in the run of `make signoff` from a clean checkout, which therefore gave no verdict. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, except for the clock insertion row.
+The flow of this commit builds a new clock tree at both levels, and as routed it meets the insertion limit: `make check-clock` on the top e15 with the partition p24 in every instance gives 558.7 ps of insertion and 90.7 ps of skew over all 57,466 `clk` sinks (`runs/clock_tree.rst`). The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros and four over the band above them (`flow/partition/clock_tree.tcl`); p24's sinks come 137.8 to 187.6 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`) and reaches the partition clock pins at 346.0 to 366.5 ps, against 433 to 444 ps in e12. The partition's three closure rounds (`flow/partition/eco.mk`) now close p24 in a scratch build: on round 3's result the sign-off command's timing, layout, deck and logic groups pass all 21 of their checks, with +2.1 ps of setup at SS, +9.3 ps of hold at FF, 43.5 ps of clock slew at TT and 0.68% IR drop (p24 r3; its function groups were not run). The top's closure round on e15 does not yet route (2,110 markers), so neither level is signed off with the new tree, and no `make signoff` from a clean checkout has reached a verdict with it. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, except for the clock insertion row.
 
 ## Targets
 
@@ -58,8 +58,8 @@ Closed: the specification and interface (`doc/`), the design review table with i
 
 Open (figures in `signoff/pending`):
 - Clock insertion delay of the signed-off hand-off: 745.3 ps on p20 and e12 against 600 ps. The new tree gives 558.7 ps and 90.7 ps of skew as routed (e15 with p24), and the row stays until a closed hand-off with it is measured. Inside the partition, p24 misses the specification's segment budget of 170 ps and 40 ps of spread by 17.6 and 9.8 ps, which the whole insertion absorbs.
-- Closure of both levels with the new tree. p24 as routed misses setup by 35.1 ps on the walker's key compare (OpenSTA on the flow's extraction). Its first closure round, with a hold margin of 15 ps, inserted 349 hold buffers and left 35 router markers at store 2's pins; the rounds set in `flow/partition/eco.mk` have not yet run clean on p24. The top's closure round and SLVT swap have not been run on e15.
-- One `make signoff` from a clean checkout. It was started at commit 8477102 and reached the partition's first closure round (partition to GDS in 29 min), where it was stopped on those markers (`runs/clock_tree.rst`). The top took about 2 h 20 min from synthesis to extraction in e15.
+- Closure of the top with the new tree. Its closure round on e15 left 2,110 router markers between kept wires and rerouted nets, most of them in the spine's west 100 um, and now stops there. The partition's rounds have run only in scratch builds, and the top has not been built on their views.
+- One `make signoff` from a clean checkout. Runs at commits 8477102 and c93bece were stopped in the partition's first closure round, whose router was held at store 2's pins (`runs/clock_tree.rst`). In the second the partition reached its GDS in about 32 min, and e15 took about 2 h 20 min from synthesis to extraction. With three partition rounds of about 20 to 45 min on four threads, the run is expected to take 6 to 7 h.
 
 ## Tools
 
@@ -73,7 +73,7 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the directory update proof (`make formal`), the partition through global placement with its two checks (floorplan, scan chains and constraints) and early sign-off, and early sign-off of the top on its synthesised netlist.
 
-`make -k signoff` builds both levels to GDS, runs the sign-off command at each level and then the own scripts on the routed results. It takes hours. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the two closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
+`make -k signoff` builds both levels to GDS, runs the sign-off command at each level and then the own scripts on the routed results. It takes hours. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
 
 ## Layout
 
