@@ -463,6 +463,8 @@ The top's closure round (``flow/engine/eco.mk``) was run on e15 with p24's route
 
 At first this looked like the stopped attempt's wires left in the database, and the retry now takes them off, but a second run of the round gave the same sequence and the same 2,110 markers, so that was not the cause. The sign-off command's routing check passes on e15 as routed, before the round. So the markers are made by the round: 1,161 of them lie in the spine's west 100 um, where the stream pins and the ingress are, and 815 more along the spine. They are shorts and spacing faults between signal nets and with ``VDD`` and ``VSS`` on M2 to M6, whose wires the round keeps. Every round now stops on any marker left in its report (``eco: 2110 router markers left, listed in eco_route_drc.rpt``), so a round like this one can no longer reach the sign-off.
 
+The round's global route of the 2,346 nets that it took the wires off reported 1.2% use of M2 and M4 and 1.6% of M6, with no overflow anywhere. The global router does not count the kept wires of the other nets, so it sees the spine's tracks as free and sends the new guides through places that the kept wires fill, most of all in the stream pin band. The detailed router then has no room inside its guides and cannot move the kept wires. This is the next thing to fix for the top, either by letting the global route see the kept wires or by routing every signal net again in the top's round, as the partition's rounds 1 and 2 do, with a round that keeps its wires and only swaps cells after it.
+
 Not yet checked
 ---------------
 
