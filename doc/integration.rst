@@ -10,7 +10,7 @@ Two builds of the block exist, and the figures below always say which one they c
 
 The signed-off hand-off is the partition run p20 with the top run e12 around it. Both levels passed the sign-off command with SIGNOFF PASS, and our own checks passed on them, except for the clock insertion delay. That is 745.3 ps against the specification's 600 ps, and it stands in ``signoff/pending``. These databases were built with the flow of commit 3a67fce and the commits that ``README.md`` names.
 
-The flow of the present checkout builds a new clock tree at both levels (runs p24 and e15). As routed, it gives 558.7 ps of insertion and 90.7 ps of skew, but neither level has had its closure rounds with it, and p24 still misses setup. The design is not signed off with the new tree. A build from this checkout therefore gives the new tree, and not the signed-off databases.
+The flow of the present checkout builds a new clock tree at both levels (runs p24 and e15). As routed, before any closure round, it gives 558.7 ps of insertion and 90.7 ps of skew. The partition's closure rounds now close p24 in a scratch build, but the top's round does not yet route, so the design is not signed off with the new tree. A build from this checkout therefore gives the new tree, and not the signed-off databases.
 
 ``make handoff`` writes every view of both levels from the final databases into ``build/handoff/``, with a manifest that gives each file's size and SHA-256, the commit and the sign-off verdict of the database it was written from. It never rebuilds a database.
 
@@ -406,13 +406,13 @@ What is open
      - 745.3 ps against 600 ps, listed in ``signoff/pending``
      - ``runs/join_engine_top.rst``
    * - Closure of the partition with the new tree
-     - p24 misses setup by 35.1 ps. Its first closure round left 35 router markers at store 2's pins, and with a hold margin of 5 ps the round still held 6 markers. The flow's round 1 now repairs hold with a margin of 5 ps and routes the memory clock nets again with the signals (``flow/partition/eco.mk``, ``flow/scripts/eco.tcl``), and no run of it is recorded yet
+     - the three closure rounds of ``flow/partition/eco.mk`` close p24 in a scratch build, where the sign-off command's timing, layout, deck and logic groups pass (+2.1 ps of setup at SS, +9.3 ps of hold at FF); its function groups were not run on that result
      - ``runs/clock_tree.rst``
    * - Closure of the top with the new tree
-     - the closure round and the SLVT swap have not run on e15, which misses hold at FF by 1.8 ps
-     - ``runs/worst_paths.rst``
+     - the closure round on e15 stops with 2,110 router markers, and the top has not been built on the closed partition's views
+     - ``runs/clock_tree.rst``
    * - A full ``make signoff`` from a clean checkout
-     - stopped in the partition's first closure round, with no verdict
+     - stopped twice in the partition's first closure round, with no verdict
      - ``runs/clock_tree.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)
