@@ -713,11 +713,10 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
 # or in a later iteration. The nets of that pin's cell are then routed again
 # too, and the router starts over, up to ECO_ROUTE_ATTEMPTS times.
 #
-# A stop in the middle of an iteration leaves that iteration's wires in
-# the database, and the next attempt would take them as routed: on e15 the
-# second attempt kept the 2,110 violations that the first had reached. So
-# every net that was unrouted before the first attempt loses its wires
-# again before the next.
+# A stop in the middle of an iteration can leave that iteration's wires in
+# the database, where the next attempt would take them as routed. So every
+# net that was unrouted before the first attempt loses its wires again
+# before the next.
 set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
 set to_route {}
 foreach net [$block getNets] {
