@@ -46,7 +46,7 @@ Figures come from the runs named (`runs/runs.rst`), at the commits given below. 
 
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
 
-The partition figures are from run p20, four rounds of the closure ECO (`flow/scripts/eco.tcl`, with the old tree's settings, which `flow/partition/eco.mk` has since replaced by the new tree's two rounds) on p15, which was built from synthesis with the scripts of commit 57f7ff1. Rounds 1 and 2 (p17) ran with the equivalent scripts of commits 7e308c4 and c572745, and rounds 3 and 4 with the script of this commit except for comments, messages, the retry of a route that stops on an access point and the release of FIRM cells before a rail-end move, which p20's tree did not have (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`, `runs/join_partition_eco_mend.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch. e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e12's GDS was merged with p20's, and it was signed off with p20's views (`runs/join_engine_top.rst`), as were the own scripts. `runs/signoff.csv` holds the records of the sign-off runs of p20 and of e12 with p20. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 3bcebf7 in 16 min 24 s, beside scratch routing runs; the commits after it change only documents and records.
+The partition figures are from run p20, four rounds of the closure ECO (`flow/scripts/eco.tcl`, with the old tree's settings, which `flow/partition/eco.mk` has since replaced by the new tree's two rounds) on p15, which was built from synthesis with the scripts of commit 57f7ff1. Rounds 1 and 2 (p17) ran with the equivalent scripts of commits 7e308c4 and c572745, and rounds 3 and 4 with the script of this commit except for comments, messages, the retry of a route that stops on an access point and the release of FIRM cells before a rail-end move, which p20's tree did not have (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`, `runs/join_partition_eco_mend.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch. e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e12's GDS was merged with p20's, and it was signed off with p20's views (`runs/join_engine_top.rst`), as were the own scripts. `runs/signoff.csv` holds the records of the sign-off runs of p20 and of e12 with p20. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 3bcebf7 in 16 min 24 s, beside scratch routing runs; the commits after it change only documents, records and a comment.
 
 ## RTL freeze
 
