@@ -406,7 +406,7 @@ What is open
      - 745.3 ps against 600 ps, listed in ``signoff/pending``
      - ``runs/join_engine_top.rst``
    * - Closure of the partition with the new tree
-     - the three closure rounds of ``flow/partition/eco.mk`` close p24 in a scratch build, where the sign-off command's timing, layout, deck and logic groups pass (+2.1 ps of setup at SS, +9.3 ps of hold at FF); its function groups were not run on that result
+     - the three closure rounds of ``flow/partition/eco.mk`` close p24 in a scratch build, where the sign-off command's timing, layout, deck and logic groups pass (+2.1 ps of setup at SS, +9.3 ps of hold at FF), as does the bench on its final netlist
      - ``runs/clock_tree.rst``
    * - Closure of the top with the new tree
      - the closure round on e15 stops with 2,110 router markers, and the top has not been built on the closed partition's views

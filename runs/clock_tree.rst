@@ -454,7 +454,7 @@ IR drop                  0.70%       0.68%           0.68%
 Placed cells             28,274      25,783          25,783
 =======================  ==========  ==============  ============
 
-The function groups (bench, coverage, mutants, and the bench on the final netlist) were not run on it. ``flow/partition/eco.mk`` now runs this as round 3, and the partition's final result is round 3's (``build/join_partition/eco_3``).
+Its gate-level group then passed too (``--only gatesim``: 20 of 20 items, the bench on the synthesised and the final netlist from three random starts and from all ones). The bench, coverage and mutant groups judge the RTL, which has not changed, and pass in CI. The project group (lock, rebuilt views, levels, goals, faults, record) was not run on it. ``flow/partition/eco.mk`` now runs this as round 3, and the partition's final result is round 3's (``build/join_partition/eco_3``).
 
 The top's round on e15
 ----------------------

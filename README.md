@@ -6,7 +6,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 **Status: not signed off.** Both levels are routed to GDS, and each passes its sign-off run in every mode with SIGNOFF PASS: the partition as run p20 (28 checks, four closure ECO rounds on p15) and the top as run e12 with p20 inside (29 checks, a closure ECO round on e9 and an SLVT swap of two slow drivers). The project's own scripts pass on the routed results (flat timing of both levels in every mode at SS and FF, scan shift, four-state and power-off simulations, utilisation, SLVT share, IR sum and clock skew), except for clock insertion delay: the late arrival over all `clk` flops is 745.3 ps against 600 ps. That miss stands in `signoff/pending`.
 
-The flow of this commit builds a new clock tree at both levels, and as routed it meets the insertion limit: `make check-clock` on the top e15 with the partition p24 in every instance gives 558.7 ps of insertion and 90.7 ps of skew over all 57,466 `clk` sinks (`runs/clock_tree.rst`). The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros and four over the band above them (`flow/partition/clock_tree.tcl`); p24's sinks come 137.8 to 187.6 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`) and reaches the partition clock pins at 346.0 to 366.5 ps, against 433 to 444 ps in e12. The partition's three closure rounds (`flow/partition/eco.mk`) now close p24 in a scratch build: on round 3's result the sign-off command's timing, layout, deck and logic groups pass all 21 of their checks, with +2.1 ps of setup at SS, +9.3 ps of hold at FF, 43.5 ps of clock slew at TT and 0.68% IR drop (p24 r3; its function groups were not run). The top's closure round on e15 does not yet route (2,110 markers), so neither level is signed off with the new tree, and no `make signoff` from a clean checkout has reached a verdict with it. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, except for the clock insertion row.
+The flow of this commit builds a new clock tree at both levels, and as routed it meets the insertion limit: `make check-clock` on the top e15 with the partition p24 in every instance gives 558.7 ps of insertion and 90.7 ps of skew over all 57,466 `clk` sinks (`runs/clock_tree.rst`). The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros and four over the band above them (`flow/partition/clock_tree.tcl`); p24's sinks come 137.8 to 187.6 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`) and reaches the partition clock pins at 346.0 to 366.5 ps, against 433 to 444 ps in e12. The partition's three closure rounds (`flow/partition/eco.mk`) now close p24 in a scratch build: on round 3's result the sign-off command's timing, layout, deck and logic groups pass all 21 of their checks, with +2.1 ps of setup at SS, +9.3 ps of hold at FF, 43.5 ps of clock slew at TT and 0.68% IR drop, and the bench passes on its final netlist (p24 r3; the project group of the command was not run on it). The top's closure round on e15 does not yet route (2,110 markers), so neither level is signed off with the new tree, and no `make signoff` from a clean checkout has reached a verdict with it. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, except for the clock insertion row.
 
 ## Targets
 
