@@ -526,3 +526,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 2,110 markers from iteration 5 to 64 in both runs
      - 115 cells changed, 2,117 neighbouring nets routed again; e15 as routed passes the sign-off's routing check
      - ``clock_tree.rst``
+   * - e15 ECO 1, full route
+     - ``join_engine``, the closure round on e15 with every signal net routed again and the clock wires kept
+     - ECO round, detailed route
+     - +7.2 (estimates)
+     - 0
+     - +5.0 (estimates)
+     - 0 (global route)
+     - 0 (routed clean in 7 iterations)
+     - extraction not read
+     - ``clock_tree.rst``
