@@ -465,7 +465,7 @@ At first this looked like the stopped attempt's wires left in the database, and 
 
 The round's global route of the 2,346 nets that it took the wires off reported 1.2% use of M2 and M4 and 1.6% of M6, with no overflow anywhere. The global router does not count the kept wires of the other nets, so it sees the spine's tracks as free and sends the new guides through places that the kept wires fill, most of all in the stream pin band. The detailed router then has no room inside its guides and cannot move the kept wires. This is the next thing to fix for the top, either by letting the global route see the kept wires or by routing every signal net again in the top's round, as the partition's rounds 1 and 2 do, with a round that keeps its wires and only swaps cells after it.
 
-The same round on e15 with every signal net routed again (``ECO_KEEP_SIGNAL_WIRES=0``, clock wires kept) read +7.2 ps of setup and +5.0 ps of hold on its estimates after the repair. Its router went from 24,178 markers to 3,336, 2,318, 142, 8, 3, 3 and none in its 7th iteration, in about 1 h 55 min on 8 threads, against 1 h 40 min for e15's own route. Its extracted timing had not been read when this record was written, and ``flow/engine/eco.mk`` still keeps the signal wires.
+The same round on e15 with every signal net routed again (``ECO_KEEP_SIGNAL_WIRES=0``, clock wires kept) read +7.2 ps of setup and +5.0 ps of hold on its estimates after the repair. Its router went from 24,178 markers to 3,336, 2,318, 142, 8, 3, 3 and none in its 7th iteration, in about 1 h 55 min on 8 threads, against 1 h 40 min for e15's own route. The sign-off command's slack check on it, with p24's routed views, then gave +6.8 ps of setup and one hold miss of 0.7 ps (shift at FF, ``s_axis_tdata[38]`` to ``u_ingress/skid_data[38]``, 1 of 30,929 endpoints). ``flow/engine/eco.mk`` still keeps the signal wires.
 
 Not yet checked
 ---------------

@@ -528,11 +528,11 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - ``clock_tree.rst``
    * - e15 ECO 1, full route
      - ``join_engine``, the closure round on e15 with every signal net routed again and the clock wires kept
-     - ECO round, detailed route
-     - +7.2 (estimates)
+     - ECO round, sign-off slack check
+     - +6.8
      - 0
-     - +5.0 (estimates)
+     - -0.7 (shift, FF, 1 endpoint)
      - 0 (global route)
      - 0 (routed clean in 7 iterations)
-     - extraction not read
+     - 115 cells changed; timed with p24's routed views
      - ``clock_tree.rst``
