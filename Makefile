@@ -314,8 +314,9 @@ clean-partition:
 ENGINE_FINAL_NETLIST := $(ENGINE_FINAL_DIR)/6_final.v
 
 .PHONY: signoff partition-signoff engine-signoff own-signoff-checks
+# The partition's run takes 4 jobs, since under make -j 2 it runs beside the top's flow on ENGINE_CORES threads.
 partition-signoff: $(PARTITION_FINAL)/6_final.gds
-	signoff run signoff/$(PARTITION).toml -j 8 --record --out $(BUILD)/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j 4 --record --out $(BUILD)/signoff/$(PARTITION)
 
 engine-signoff: $(ENGINE_FINAL_DIR)/6_final.gds
 	signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \

@@ -1,9 +1,13 @@
 # Closure ECO settings of join_engine, read by engine.mk
 
-# Round 1 on the routed top keeps the tree and every wire that it does not
-# touch. The hold misses at SS sit between spine registers whose clocks
-# share only the trunk, so they are mended with a margin of 5 ps.
-ENGINE_ECO_ARGS := ECO_MODE=full ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_SIGNAL_WIRES=1
+# Round 1 on the routed top keeps the tree's wires and routes every signal
+# net again. On e15 the same round with the untouched signal wires kept
+# ended with 2,110 router markers in two runs, 1,161 of them in the stream
+# pin band, since the touched nets' global route does not count the kept
+# wires. Routed in full it was clean after 7 iterations. The hold misses at
+# SS sit between spine registers whose clocks share only the trunk, so they
+# are mended with a margin of 5 ps.
+ENGINE_ECO_ARGS := ECO_MODE=full ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_SIGNAL_WIRES=0
 ENGINE_ECO_ARGS += ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5
 
 # The flow's extraction read the m_axis_tready paths 4.7 ps better than
@@ -19,6 +23,13 @@ ENGINE_ECO_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
 # worst), so it keeps that setting.
 ENGINE_ECO_ARGS += ECO_NEIGHBOUR_CLOCK_NETS=1
 
+# Round 2 keeps every wire and repairs against round 1's extraction, by cell
+# swaps of the same footprint for setup and by buffers for hold. After round
+# 1 on e15, sign-off read setup at +6.8 ps and hold at -0.7 ps on one input
+# in shift at FF (s_axis_tdata[38] to u_ingress/skid_data[38]), since the
+# full route moves the wires that round 1 repaired on estimates.
+ENGINE_ECO_2_ARGS := ECO_MODE=last ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_SIGNAL_WIRES=1
+ENGINE_ECO_2_ARGS += ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
 
 # After the round, drivers of nets slower than 310 ps at SS take their SLVT
 # twin. On e10 that took u_egress/m_axis_tdata[154] from 330 to 312 ps.
