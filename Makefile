@@ -318,12 +318,16 @@ ENGINE_FINAL_NETLIST := $(ENGINE_FINAL_DIR)/6_final.v
 partition-signoff: $(PARTITION_FINAL)/6_final.gds
 	signoff run signoff/$(PARTITION).toml -j 4 --record --out $(BUILD)/signoff/$(PARTITION)
 
+# The IR sum reads the figures of both sign-off runs, so it follows the top's run, whatever that run's verdict.
+# Run beside it, it found no report.json in the folder that the run had just emptied.
 engine-signoff: $(ENGINE_FINAL_DIR)/6_final.gds
-	signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
-	  --out $(BUILD)/signoff/join_engine
+	status=0; signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
+	  --out $(BUILD)/signoff/join_engine || status=$$?; \
+	$(CHECK_IR_SUM) || status=1; \
+	exit $$status
 
 own-signoff-checks: $(PARTITION_FINAL)/6_final.gds $(ENGINE_FINAL_DIR)/6_final.gds
-	$(MAKE) --no-print-directory -k layout-checks CHECK_STAGE=final CHECK_PARTITION_FINAL=$(PARTITION_FINAL) \
+	$(MAKE) --no-print-directory -k check-utilisation check-slvt check-clock flat-timing CHECK_STAGE=final CHECK_PARTITION_FINAL=$(PARTITION_FINAL) \
 	  CHECK_ENGINE_RESULTS=$(ENGINE_FINAL_DIR)
 	$(MAKE) --no-print-directory -k scan-shift-partition scan-shift-engine four-state \
 	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v SCAN_PARTITION_CHAINS=$(PARTITION_FINAL)/scan_chains.txt \

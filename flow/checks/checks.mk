@@ -143,8 +143,10 @@ flat-timing: $(CHECK_SESSIONS)
 	@echo "flat-timing: passed ($(CHECK_STAGE), $(CHECK_CLOCKS) clocks)"
 
 # IR sum of VDD_JN over both levels
+CHECK_IR_SUM = python3 flow/checks/ir_sum.py --engine $(CHECK_IR_ENGINE) --partition $(CHECK_IR_PARTITION) \
+  --instances $(CHECK_PARTITION_INSTANCES)
+
 check-ir-sum: flow/checks/ir_sum.py
-	python3 flow/checks/ir_sum.py --engine $(CHECK_IR_ENGINE) --partition $(CHECK_IR_PARTITION) \
-	  --instances $(CHECK_PARTITION_INSTANCES)
+	$(CHECK_IR_SUM)
 
 layout-checks: check-utilisation check-slvt check-clock flat-timing check-ir-sum
