@@ -319,7 +319,7 @@ partition-signoff: $(PARTITION_FINAL)/6_final.gds
 	signoff run signoff/$(PARTITION).toml -j 4 --record --out $(BUILD)/signoff/$(PARTITION)
 
 # The IR sum reads the figures of both sign-off runs, so it follows the top's run, whatever that run's verdict.
-# Run beside it, it found no report.json in the folder that the run had just emptied.
+# Beside the run it would read a folder that the run empties at its start.
 engine-signoff: $(ENGINE_FINAL_DIR)/6_final.gds
 	status=0; signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
 	  --out $(BUILD)/signoff/join_engine || status=$$?; \
