@@ -16,20 +16,14 @@ ENGINE_ECO_ARGS += ECO_SETUP_MARGIN=8
 
 # Output ports 10% under the SDC's slew limit of 320 ps
 ENGINE_ECO_ARGS += ECO_PORT_SLEW=288 ECO_PORT_BUFFER=BUFx12f_ASAP7_75t_R
-ENGINE_ECO_ARGS += ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
+ENGINE_ECO_ARGS += ECO_ROUTE_ATTEMPTS=4
 
-# The top's run (e10) routed the clock nets of neighbouring cells again as
-# well, and its sign-off met hold in every mode and corner (+4.4 ps at
-# worst), so it keeps that setting.
-ENGINE_ECO_ARGS += ECO_NEIGHBOUR_CLOCK_NETS=1
-
-# Round 2 keeps every wire and repairs against round 1's extraction, by cell
-# swaps of the same footprint for setup and by buffers for hold. After round
-# 1 on e15, sign-off read setup at +6.8 ps and hold at -0.7 ps on one input
-# in shift at FF (s_axis_tdata[38] to u_ingress/skid_data[38]), since the
-# full route moves the wires that round 1 repaired on estimates.
-ENGINE_ECO_2_ARGS := ECO_MODE=last ECO_LEAF_SPAN=0 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_SIGNAL_WIRES=1
-ENGINE_ECO_2_ARGS += ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_NEIGHBOUR_HALO=1 ECO_ROUTE_ATTEMPTS=4
+# No second round follows. A round that keeps every wire and only swaps
+# cells and adds hold buffers, as the partition's round 3 does, stopped on
+# e16 after round 1 in three attempts out of three, each time on a
+# different scan flop's SE pin without access point, and on e16 as routed
+# in two out of two. Round 1 alone left e16 at +3.4 ps of setup and
+# +0.6 ps of hold in the sign-off's slack check.
 
 # After the round, drivers of nets slower than 310 ps at SS take their SLVT
 # twin. On e10 that took u_egress/m_axis_tdata[154] from 330 to 312 ps.

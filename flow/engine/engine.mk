@@ -105,7 +105,6 @@ $(ENGINE_STAMPS)/final: $(ENGINE_STAMPS)/final.inputs $(ENGINE_STAMPS)/route
 # and the own checks read it.
 include flow/engine/eco.mk
 ENGINE_ECO := $(ENGINE_BUILD)/eco
-ENGINE_ECO_2 := $(ENGINE_BUILD)/eco_2
 ENGINE_SWAP := $(ENGINE_BUILD)/swap
 ENGINE_FINAL_DIR := $(ENGINE_SWAP)
 
@@ -126,19 +125,18 @@ $(4)/6_final.odb: $(3) flow/scripts/eco.tcl flow/engine/eco.mk
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(4) LOG_DIR=$(CURDIR)/$(4)/logs REPORTS_DIR=$(CURDIR)/$(4)/reports do-6_report
 endef
 $(eval $(call engine_eco_round,1,$(ENGINE_RESULTS),$(ENGINE_STAMPS)/final,$(ENGINE_ECO),$(ENGINE_ECO_ARGS)))
-$(eval $(call engine_eco_round,2,$(ENGINE_ECO),$(ENGINE_ECO)/6_final.odb,$(ENGINE_ECO_2),$(ENGINE_ECO_2_ARGS)))
 
-# Drivers of pins that round 2 left slow get their SLVT twin, which changes no wire (slew_swap.tcl)
-$(ENGINE_SWAP)/6_final.odb: $(ENGINE_ECO_2)/6_final.odb flow/engine/slew_swap.tcl flow/engine/eco.mk
+# Drivers of pins that the round left slow get their SLVT twin, which changes no wire (slew_swap.tcl)
+$(ENGINE_SWAP)/6_final.odb: $(ENGINE_ECO)/6_final.odb flow/engine/slew_swap.tcl flow/engine/eco.mk
 	rm -rf $(ENGINE_SWAP)
 	mkdir -p $(ENGINE_SWAP)
-	cp $(ENGINE_ECO_2)/6_final.sdc $(ENGINE_SWAP)/6_1_fill.sdc
-	cp $(ENGINE_ECO_2)/6_final.sdc $(ENGINE_SWAP)/6_final.sdc
-	cp $(ENGINE_ECO_2)/scan_chains.txt $(ENGINE_SWAP)/scan_chains.txt
+	cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_SWAP)/6_1_fill.sdc
+	cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_SWAP)/6_final.sdc
+	cp $(ENGINE_ECO)/scan_chains.txt $(ENGINE_SWAP)/scan_chains.txt
 	cp flow/engine/slew_swap.tcl $(ENGINE_SWAP)/slew_swap.tcl
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_SWAP) LOG_DIR=$(CURDIR)/$(ENGINE_SWAP)/logs \
 	  REPORTS_DIR=$(CURDIR)/$(ENGINE_SWAP)/reports SWAP_SLEW=$(ENGINE_SWAP_SLEW) \
-	  SWAP_INPUT_ODB=$(CURDIR)/$(ENGINE_ECO_2)/6_final.odb SWAP_INPUT_SPEF=$(CURDIR)/$(ENGINE_ECO_2)/6_final.spef \
+	  SWAP_INPUT_ODB=$(CURDIR)/$(ENGINE_ECO)/6_final.odb SWAP_INPUT_SPEF=$(CURDIR)/$(ENGINE_ECO)/6_final.spef \
 	  SWAP_SDC=$(CURDIR)/flow/sdc/join_engine.sdc run RUN_SCRIPT=$(CURDIR)/$(ENGINE_SWAP)/slew_swap.tcl \
 	  RUN_LOG_NAME_STEM=slew_swap
 	test -s $(ENGINE_SWAP)/6_1_fill.odb
