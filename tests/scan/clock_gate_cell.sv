@@ -34,3 +34,37 @@ module ICGx2_ASAP7_75t_SL (
   );
 
 endmodule
+
+// The top's partition clock gates, sized for their load
+module ICGx4_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
+
+// The partition's gate copies at the leaves
+module ICGx5_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
