@@ -14,6 +14,12 @@ ENGINE_ECO_ARGS += ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5
 # sign-off's (+3.8 against -0.9), so setup is repaired to a margin of 8 ps.
 ENGINE_ECO_ARGS += ECO_SETUP_MARGIN=8
 
+# Registers more than 40 um from their leaf buffer move to a nearer leaf of
+# the same root. On e16, 7 registers lay farther out, up to 59 um, and the
+# farthest saw 62.3 ps of clock slew at TT against 60 ps. The tree's
+# clusters hold 20 registers, and a leaf takes up to 22.
+ENGINE_ECO_ARGS += ECO_LEAF_REACH=40 ECO_LEAF_SINKS=22
+
 # Output ports 10% under the SDC's slew limit of 320 ps
 ENGINE_ECO_ARGS += ECO_PORT_SLEW=288 ECO_PORT_BUFFER=BUFx12f_ASAP7_75t_R
 ENGINE_ECO_ARGS += ECO_ROUTE_ATTEMPTS=4
