@@ -416,70 +416,6 @@ if {[env_var_exists_and_non_empty ECO_LATE_CLOCK_MARGIN]} {
 }
 puts "eco: $moved_leaves late leaves moved, $removed_leaves taken out"
 
-# Far registers
-#
-# The top's tree left a few registers far from their leaf buffer: on e16
-# one of them sat 59 um from it, and its clock pin saw 62.3 ps of slew at TT
-# against 60 ps. A register farther than ECO_LEAF_REACH (um) from its leaf
-# buffer moves to the leaf of the same root whose buffer is nearest to it,
-# if that buffer is nearer and drives fewer than ECO_LEAF_SINKS registers.
-set far_moved 0
-if {[env_var_exists_and_non_empty ECO_LEAF_REACH]} {
-    set far_reach [expr {round($::env(ECO_LEAF_REACH) * $dbu)}]
-    set far_leaves {}
-    set leaf_load [dict create]
-    foreach net [$block getNets] {
-        set driver [$net getFirstOutput]
-        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
-            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set registers [leaf_registers $net]
-        if {[llength $registers] > 0} {
-            lassign [$driver getAvgXY] found x y
-            lappend far_leaves [list $net [clock_root $net] $x $y $registers]
-            dict set leaf_load [$net getName] [llength $registers]
-        }
-    }
-
-    foreach leaf $far_leaves {
-        lassign $leaf net root x y registers
-        foreach iterm $registers {
-            lassign [$iterm getAvgXY] found register_x register_y
-            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-            if {$distance <= $far_reach} {
-                continue
-            }
-            set best ""
-            set best_distance $distance
-            foreach other $far_leaves {
-                lassign $other other_net other_root other_x other_y
-                if {$other_net eq $net || $other_root ne $root
-                    || [dict get $leaf_load [$other_net getName]] >= $::env(ECO_LEAF_SINKS)} {
-                    continue
-                }
-                set other_distance [expr {abs($register_x - $other_x) + abs($register_y - $other_y)}]
-                if {$other_distance < $best_distance} {
-                    set best $other_net
-                    set best_distance $other_distance
-                }
-            }
-            if {$best eq ""} {
-                puts "eco: [[$iterm getInst] getName] stays [format %.1f [expr {$distance / double($dbu)}]] um from its leaf buffer"
-                continue
-            }
-            $iterm disconnect
-            $iterm connect $best
-            dict incr leaf_load [$best getName]
-            dict incr leaf_load [$net getName] -1
-            puts "eco: [[$iterm getInst] getName] moves from [$net getName] ([format %.1f [expr {$distance / double($dbu)}]] um)\
-                to [$best getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
-            incr far_moved
-        }
-    }
-}
-puts "eco: $far_moved far registers moved to a nearer leaf"
-
 # Memory clock pins on a leaf of their own
 #
 # A memory's clock pins load a leaf with 25 fF each. Where they sit at the
@@ -686,6 +622,95 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Far registers
+#
+# The top's tree left a few registers far from their leaf buffer: on e16
+# one of them sat 59 um from it, and its clock pin saw 62.3 ps of slew at TT
+# against 60 ps. A register farther than ECO_LEAF_REACH (um) from its leaf
+# buffer moves to the leaf of the same root whose buffer is nearest to it,
+# if that buffer is nearer and drives fewer than ECO_LEAF_SINKS registers.
+# The move comes after the repairs, since a pin moved before them left the
+# extracted parasitics stale, and the port buffering stopped with EST-0104.
+set far_moved 0
+if {[env_var_exists_and_non_empty ECO_LEAF_REACH]} {
+    set far_reach [expr {round($::env(ECO_LEAF_REACH) * $dbu)}]
+    set far_leaves {}
+    set leaf_load [dict create]
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set registers [leaf_registers $net]
+        if {[llength $registers] > 0} {
+            lassign [$driver getAvgXY] found x y
+            lappend far_leaves [list $net [clock_root $net] $x $y $registers]
+            dict set leaf_load [$net getName] [llength $registers]
+        }
+    }
+
+    foreach leaf $far_leaves {
+        lassign $leaf net root x y registers
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found register_x register_y
+            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+            if {$distance <= $far_reach} {
+                continue
+            }
+            set best ""
+            set best_distance $distance
+            foreach other $far_leaves {
+                lassign $other other_net other_root other_x other_y other_registers
+                if {$other_net eq $net || $other_root ne $root
+                    || [dict get $leaf_load [$other_net getName]] >= $::env(ECO_LEAF_SINKS)} {
+                    continue
+                }
+                set other_distance [expr {abs($register_x - $other_x) + abs($register_y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    foreach candidate $other_registers {
+                        if {[$candidate getNet] eq $other_net} {
+                            set best $other_net
+                            set best_register $candidate
+                            set best_distance $other_distance
+                            break
+                        }
+                    }
+                }
+            }
+            if {$best eq ""} {
+                puts "eco: [[$iterm getInst] getName] stays [format %.1f [expr {$distance / double($dbu)}]] um from its leaf buffer"
+                continue
+            }
+            set pin [pin_of $iterm]
+            set best_net [get_nets -of_objects [pin_of $best_register]]
+            disconnect_pin [get_nets -of_objects $pin] $pin
+            connect_pin $best_net $pin
+            dict incr leaf_load [$best getName]
+            dict incr leaf_load [$net getName] -1
+            puts "eco: [[$iterm getInst] getName] moves from [$net getName] ([format %.1f [expr {$distance / double($dbu)}]] um)\
+                to [$best getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
+            incr far_moved
+        }
+    }
+}
+puts "eco: $far_moved far registers moved to a nearer leaf"
+
+# A moved register's clock comes earlier, and on e16 two shift paths beside
+# the moved ones then read -0.9 and +1.0 ps of hold. Hold is repaired once
+# more, on placement estimates for the changed nets, as in a last round.
+if {$far_moved > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+    }
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    detailed_placement
+    check_placement -verbose
+}
 
 # Cells that are new, resized or moved
 set changed 0
