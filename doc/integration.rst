@@ -10,7 +10,7 @@ Two builds of the block exist, and the figures below always say which one they c
 
 The signed-off hand-off is the partition run p20 with the top run e12 around it. Both levels passed the sign-off command with SIGNOFF PASS, and our own checks passed on them, except for the clock insertion delay. That is 745.3 ps against the specification's 600 ps, and it stands in ``signoff/pending``. These databases were built with the flow of commit 3a67fce and the commits that ``README.md`` names.
 
-The flow of the present checkout builds a new clock tree at both levels (runs p24 and e15). As routed, before any closure round, it gives 558.7 ps of insertion and 90.7 ps of skew. The partition's closure rounds now close p24 in a scratch build, but the top's round does not yet route, so the design is not signed off with the new tree. A build from this checkout therefore gives the new tree, and not the signed-off databases.
+The flow of the present checkout builds a new clock tree at both levels. ``make signoff`` took its partition (p24 r3) to SIGNOFF PASS, and its top (e16, built on the same views) gives 575.5 ps of insertion and 93.4 ps of skew after its closure round, but one of its register clock pins missed the clock slew limit at TT (62.33 ps against 60 ps). So the design is not signed off with the new tree, and a build from this checkout gives the new tree, not the signed-off databases.
 
 ``make handoff`` writes every view of both levels from the final databases into ``build/handoff/``, with a manifest that gives each file's size and SHA-256, the commit and the sign-off verdict of the database it was written from. It never rebuilds a database.
 
@@ -82,7 +82,7 @@ Partition
 
 The partition die is 146.232 x 134.73 um, with a core of 144.072 x 132.57 um set in by 1.08 um on every side. The four store macros (``fakeram_256x128``) stand upright along the south edge, and the two directory macros (``fakeregfile_128x64``) sit between the store pairs. Utilisation is 52.0% at placement and 56.5% routed (p20).
 
-Every one of the 731 signal pins is on the north edge, on M5. The ``clk`` pin is placed by hand at the middle of that edge (x = 73.116 um), so in the top the four stations' clock pins lie at x = 85.1, 243.3, 401.5 and 559.7 um. The partition's supply pins are its M6 straps, ``VDD`` and ``VSS``.
+Every one of the 731 signal pins is on the north edge, on M5. The ``clk`` pin is placed by the pin script at the middle of that edge (x = 73.116 um), so in the top the four stations' clock pins lie at x = 85.1, 243.3, 401.5 and 559.7 um. The partition's supply pins are its M6 straps, ``VDD`` and ``VSS``.
 
 =====================  =====  =====  ==========================================================
 Pin                    Dir    Width  Use
@@ -236,19 +236,19 @@ In the new tree, the trunk runs from the corner up the west channel and east alo
 
 The chip's tree must balance its own flops against the block's insertion delay, that is the arrival of ``clk`` at the block's registers after the ``clk`` pin. Figures are from ``make check-clock`` at SS over all 57,466 ``clk`` sinks of both levels. The latency of a sink is taken midway between its early and late arrival, and the insertion is the largest late arrival.
 
-====================================  ================================  ====================================
-Figure                                Signed-off hand-off (e12, p20)    New tree (e15, p24), not closed
-====================================  ================================  ====================================
-Partition clock pins                  432.9 to 444.4 ps                 346.0 to 366.5 ps
-Partition tree, after its pin         170 to 250 ps                     137.8 to 187.6 ps
-Sink latency, spine                   607.4 to 696.8 ps                 430.4 to 520.2 ps
-Sink latency, partition registers     609.5 to 690.0 ps                 456.6 to 521.1 ps
-Insertion delay (limit 600 ps)        745.3 ps                          558.7 ps
-Skew (limit 100 ps)                   89.4 ps                           90.7 ps
-Record                                ``runs/join_engine_top.rst``      ``runs/clock_tree.rst``
-====================================  ================================  ====================================
+====================================  ================================  ====================================  ====================================
+Figure                                Signed-off hand-off (e12, p20)    New tree as routed (e15, p24)         New tree, closure round (e16, p24 r3)
+====================================  ================================  ====================================  ====================================
+Partition clock pins                  432.9 to 444.4 ps                 346.0 to 366.5 ps                     not read
+Partition tree, after its pin         170 to 250 ps                     137.8 to 187.6 ps                     193.7 ps mean at SS, 45.2 ps of skew
+Sink latency, spine                   607.4 to 696.8 ps                 430.4 to 520.2 ps                     443.4 to 529.8 ps
+Sink latency, partition registers     609.5 to 690.0 ps                 456.6 to 521.1 ps                     473.7 to 536.8 ps
+Insertion delay (limit 600 ps)        745.3 ps                          558.7 ps                              575.5 ps
+Skew (limit 100 ps)                   89.4 ps                           90.7 ps                               93.4 ps
+Record                                ``runs/join_engine_top.rst``      ``runs/clock_tree.rst``               ``runs/make_signoff.rst``
+====================================  ================================  ====================================  ====================================
 
-The hand-off's insertion misses the specification's limit, and the new tree's figures will be read again once both levels have had their closure rounds, which add and resize cells beside the clock wires. The mean arrival at the port registers, from which the port budgets count, is computed by the SDC at run time and is not in the run records. The insertion delay of ``pclk`` and of ``scan_clk`` has not yet been measured. In shift, ``scan_clk`` reaches the 161 ``pclk`` flops about 300 ps before the spine's ``clk`` flops, an estimate from the design review (row C6).
+The hand-off's insertion misses the specification's limit. The new tree meets it after the closure rounds of both levels, but that build has not yet passed sign-off at the top. The mean arrival at the port registers, from which the port budgets count, is computed by the SDC at run time and is not in the run records. The insertion delay of ``pclk`` and of ``scan_clk`` has not yet been measured. In shift, ``scan_clk`` reaches the 161 ``pclk`` flops about 300 ps before the spine's ``clk`` flops, an estimate from the design review (row C6).
 
 The clock slew at TT is 41.1 ps at the top (e12 with p20) and 55.9 ps in the partition (p20), against a limit of 60 ps.
 
@@ -406,14 +406,14 @@ What is open
      - 745.3 ps against 600 ps, listed in ``signoff/pending``
      - ``runs/join_engine_top.rst``
    * - Closure of the partition with the new tree
-     - the three closure rounds of ``flow/partition/eco.mk`` close p24 in a scratch build, where the sign-off command's timing, layout, deck and logic groups pass (+2.1 ps of setup at SS, +9.3 ps of hold at FF), as does the bench on its final netlist
-     - ``runs/clock_tree.rst``
+     - SIGNOFF PASS from ``make signoff`` at commit 1b40da1 (p24 r3)
+     - ``runs/make_signoff.rst``
    * - Closure of the top with the new tree
-     - the closure round on e15 stops with 2,110 router markers, and the top has not been built on the closed partition's views
-     - ``runs/clock_tree.rst``
+     - e16 passes sign-off but for one register clock pin at 62.33 ps of slew at TT against 60 ps
+     - ``runs/make_signoff.rst``
    * - A full ``make signoff`` from a clean checkout
-     - stopped twice in the partition's first closure round, with no verdict
-     - ``runs/clock_tree.rst``
+     - the run at 1b40da1 passed the partition and was stopped in the top's global route; about 6 h 40 min expected
+     - ``runs/make_signoff.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)
      -

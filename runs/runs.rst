@@ -536,3 +536,53 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (routed clean in 7 iterations)
      - 115 cells changed; timed with p24's routed views
      - ``clock_tree.rst``
+   * - p24 r3, make signoff
+     - ``join_partition``, built from a clean clone of 1b40da1 by ``make signoff``, three closure rounds
+     - sign-off
+     - +2.1
+     - 0
+     - +9.3 (FF)
+     - 0 (global route)
+     - 0
+     - 25,783 / 53.8%; SIGNOFF PASS, 27 checks; DEF identical to the scratch p24 r3
+     - ``make_signoff.rst``
+   * - e16
+     - ``join_engine``, 1b40da1's top on p24 r3's views, 11 threads
+     - routed, flow's timing on extraction
+     - -2.8
+     - not read
+     - -3.2
+     - not read
+     - 0
+     - 48,067 spine cells before the round
+     - ``make_signoff.rst``
+   * - e16 r1
+     - ``join_engine``, closure round 1 (every signal net routed again), then the SLVT swap (no driver swapped)
+     - sign-off
+     - +3.4
+     - 0
+     - +0.6 (shift, FF)
+     - 0 (global route)
+     - 0 (routed clean in 8 iterations)
+     - clock slew at TT 62.33 ps on 1 pin (limit 60); insertion 575.5 ps, skew 93.4 ps
+     - ``make_signoff.rst``
+   * - e16 r2
+     - ``join_engine``, round 2 keeping every wire, on e16 r1
+     - ECO round, stopped
+     - +2.6 before
+     - 0
+     - +2.5 before
+     - not read
+     - stopped three times on a scan flop's SE pin without access point
+     - 30 cells changed, 1,077 neighbouring nets
+     - ``make_signoff.rst``
+   * - e16 last
+     - ``join_engine``, a round keeping every wire straight on e16, 4 threads
+     - ECO round, stopped
+     - -2.8 before
+     - not read
+     - -3.2 before
+     - not read
+     - stopped twice on a scan flop's SE pin without access point
+     - 71 cells changed, 1,596 neighbouring nets
+     - ``make_signoff.rst``

@@ -22,15 +22,15 @@ join_partition,bench_probe_start_ns,2624
 join_partition,bench_result_row_use,0.9806
 join_partition,bench_single_partition_tuples_per_cycle,1
 join_partition,bench_tuples_per_cycle,4
-join_partition,cell_area_um2,4526.22
+join_partition,cell_area_um2,4015.59
 join_partition,core_area_um2,19099.6
 join_partition,die_area_um2,19701.8
 join_partition,excepted_endpoints,0
 join_partition,exceptions,2
-join_partition,hold_slack_ns,0.006248
+join_partition,hold_slack_ns,0.009285
 join_partition,period_ns,1
-join_partition,power_mw,32.6881
-join_partition,setup_slack_ns,0.001471
+join_partition,power_mw,31.8231
+join_partition,setup_slack_ns,0.002073
 join_partition,synth_cells,24212
-join_partition,timed_endpoints,24646
-join_partition,wire_length_um,230132
+join_partition,timed_endpoints,24810
+join_partition,wire_length_um,225205

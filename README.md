@@ -2,51 +2,53 @@
 
 Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 at 1.0 GHz. It takes four 128-bit tuples a cycle on a 512-bit AXI4-Stream, hashes each key with CRC-32C, and sends each tuple to one of eight join partitions, which build a hash table from build tuples and walk its chains for probe tuples. Matches leave as 128-bit records, two a beat, on a 256-bit AXI4-Stream. The eight partitions (`join_partition`, hardened once, six SRAM macros each) sit on the switched rail VDD_JN, and the spine of the top (`join_engine`) stays on VDD, with isolation clamps on every partition output.
 
-![join_engine routed (run e12 with p20): partitions, macros, spine cells by unit and the clock trunk](runs/join_engine_routed.png)
+![join_engine routed (run e16 with p24 r3 inside, new clock tree): partitions, macros, spine cells by unit and the clock trunk](runs/join_engine_routed_e16.png)
 
-**Status: not signed off.** Both levels are routed to GDS, and each passes its sign-off run in every mode with SIGNOFF PASS: the partition as run p20 (28 checks, four closure ECO rounds on p15) and the top as run e12 with p20 inside (29 checks, a closure ECO round on e9 and an SLVT swap of two slow drivers). The project's own scripts pass on the routed results (flat timing of both levels in every mode at SS and FF, scan shift, four-state and power-off simulations, utilisation, SLVT share, IR sum and clock skew), except for clock insertion delay: the late arrival over all `clk` flops is 745.3 ps against 600 ps. That miss stands in `signoff/pending`.
+**Status: not signed off.** The new clock tree closes at both levels, but not yet in one run of `make signoff`, and the top misses one sign-off item. The figures below come from these runs (`runs/make_signoff.rst`):
 
-The flow of this commit builds a new clock tree at both levels, and as routed it meets the insertion limit: `make check-clock` on the top e15 with the partition p24 in every instance gives 558.7 ps of insertion and 90.7 ps of skew over all 57,466 `clk` sinks (`runs/clock_tree.rst`). The partition's `clk` pin sits at the middle of its pin edge, and the partition builds its own tree with a branch for each channel between its store macros and four over the band above them (`flow/partition/clock_tree.tcl`); p24's sinks come 137.8 to 187.6 ps after the pin, against 170 to 250 ps for p20's tree. The top's trunk runs in even BUFx12f stages on M6 and M7 (`flow/engine/clock_tree.tcl`, `flow/engine/route_layers.tcl`) and reaches the partition clock pins at 346.0 to 366.5 ps, against 433 to 444 ps in e12. The partition's three closure rounds (`flow/partition/eco.mk`) now close p24 in a scratch build: on round 3's result the sign-off command's timing, layout, deck and logic groups pass all 21 of their checks, with +2.1 ps of setup at SS, +9.3 ps of hold at FF, 43.5 ps of clock slew at TT and 0.68% IR drop, and the bench passes on its final netlist (p24 r3; the project group of the command was not run on it). The top's closure round on e15 does not yet route (2,110 markers), so neither level is signed off with the new tree, and no `make signoff` from a clean checkout has reached a verdict with it. The figures in the table below are those of p20 and e12, built with the flow of commit 3a67fce and the commits it names, except for the clock insertion row.
+- The partition, p24 r3, was built by `make -j 2 -k signoff` from a clean clone of commit 1b40da1 with an empty build folder, through its three closure rounds. Its sign-off run gave SIGNOFF PASS (27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in that clone), and its figures are recorded in `runs/signoff.csv`. The run was then stopped in the top's global route, because the whole run could not end within the time available.
+- The top, e16, is the same commit's top on views of p24 r3 whose LEF and Liberty are byte-identical to the run's, built in a scratch clone with one closure round (round 2 of that commit stopped on pins without access point and was taken out of the flow in commit 3d7cc39) and the SLVT swap. Its sign-off run passes every check but one: 1 of 13,083 register clock pins has 62.33 ps of slew at TT against 60 ps (`clocks`). The closure round now moves the 7 registers of e16 that lie more than 40 um from their leaf buffer to nearer leaves, and repairs hold after the move (commits 63e1d0d and e572afe). That round has not yet been through sign-off.
+- The project's own scripts pass on e16 with p24 r3 in every instance. Clock insertion is 575.5 ps over all 57,466 `clk` sinks (limit 600 ps) with 93.4 ps of skew.
+
+The hand-off that has passed sign-off at both levels is still p20 with e12, on the old tree, whose insertion is 745.3 ps (`signoff/pending`). `make signoff` at the present commit has not been run. From the stage times of the runs above it should take about 6 h 40 min.
 
 ## Targets
 
-Figures come from the runs named (`runs/runs.rst`), at the commits given below. Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10% on the memories and 30 ps setup and 8 ps hold uncertainty, on extracted parasitics.
+Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10% on the memories and 30 ps setup and 8 ps hold uncertainty, on extracted parasitics. The right-hand column is the old-tree hand-off, for comparison.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | New tree: p24 r3 and e16 | Old tree: p20 and e12 |
 |---|---|---|---|
-| Throughput, `bench_tuples_per_cycle` | at least 3.95 | 4.0000 | bench `workload` |
-| Partition setup at SS | 0 ps | met (+1.5 ps); p17 +9.3 ps, p16 -11.3 ps (9 endpoints), p15 -48.1 ps (39) | p20, p17, p16, p15 sign-off |
-| Partition hold at FF | 0 ps | met (+6.2 ps, worst of all corners); p17 +10.2 ps, p16 -20.6 ps | p20, p17, p16 sign-off |
-| Partition clock slew at TT | at most 60 ps | met (55.9 ps); p17 94.6 ps on 2 of 5,561 pins, p15 185.7 ps on 9 | p20, p17, p15 sign-off |
-| Partition port skew | at most 50 ps | met (31.2 ps at SS) | p20 sign-off |
-| Partition signal slew at SS | at most 320 ps | met (314.4 ps); p17 359 ps on 13 pins, p15 359 ps on 48 | p20, p17, p15 sign-off |
-| Partition DRC, LVS, router markers | none | none | p20 sign-off |
-| Partition gate-level bench, equivalence, RTL comparison | pass | pass | p20 sign-off |
-| Partition IR drop | 0.8% share | 0.70% at 32.69 mW; p17 0.56% | p20, p17 sign-off |
-| Top setup at SS | 0 ps | met (+7.0 ps, `m_axis_tready` to the `m_axis_tkeep` registers); e9 -0.9 ps on 4 endpoints, e8 -32.1 ps | e12 with p20 and with p17 sign-off |
-| Top hold | 0 ps | met in every mode and corner (+4.4 ps worst, shift at FF); e9 -20.6 ps at SS on 36 station 0 to egress paths | e12 with p20 and with p17 sign-off |
-| Flat timing of both levels | 0 ps | met in every mode at SS and FF: setup +7.0 ps at SS (off), hold +0.7 ps (shift at SS); with p17 inside, shift hold at SS was below zero by less than 0.05 ps | e12 with p20, `make flat-timing` |
-| Top clock slew at TT | at most 60 ps | met (41.1 ps) | e12 with p20 sign-off |
-| Top signal slew at SS | at most 320 ps | met (312.4 ps); e10 330 ps on 1 pin, e9 366 ps on `scan_out[4]` | e12 with p20 sign-off, e10, e9 |
-| Top DRC, LVS, router markers | none | none | e12 with p20 sign-off |
-| Clock insertion delay | at most 600 ps | 558.7 ps with the new tree as routed, before the closure rounds of either level; the signed-off p20 and e12 give 745.3 ps | e15 with p24, and e12 with p20, `make check-clock` |
-| Clock skew | at most 100 ps | met: 90.7 ps with the new tree (e15 with p24), 89.4 ps on e12 with p20 | e15 with p24, e12 with p20, `make check-clock` |
-| Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (2.4% at workload, top share 1.6%) | top 1.23% VDD, 1.58% VDD_JN, 1.24% VSS (e6: 3.27%, 3.34%, 3.62%); VDD_JN at a partition, top and own drop added, 1.82% to 2.27% | e12 with p20 sign-off, `make check-ir-sum` |
-| Power-off acceptance | no unknown, joins match | pass (0 of 13,083 spine flops went unknown, 3 batches matched the reference after power-up) | e12 with p20 |
-| Scan shift through every chain | pass | pass: 16 top chains (231,228 bits), 2 partition chains (22,372 bits) | e12 with p20 |
-| Partition utilisation | 52% | 52.0% at placement, 56.5% routed | p15, p20 |
-| Channels | at most 12 um | 12.000 um outer, 11.976 um inner | e12, `make check-utilisation` |
-| SLVT share | at most 35% | 15.7% partition, 18.4% spine, 16.2% in all | e12 with p20, `make check-slvt` |
-| Partition cells | about 24,000 (corrected plan) | 24,212 synthesised, 28,274 placed | p20 sign-off, `make check-slvt` |
-| Spine cells | about 39,000 (corrected plan) | 40,221 synthesised, 52,638 placed | e12, `make check-slvt` |
-| Macros | 48 | 48 (6 per partition) | p15 |
-| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | p20 sign-off |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | e12 with p20 sign-off |
-| Line and branch coverage | 90% | partition 99.4% / 99.2%, top 99.8% / 99.7% | p20, e12 with p20 sign-off |
+| Throughput, `bench_tuples_per_cycle` | at least 3.95 | 4.0000 (bench `workload`) | 4.0000 |
+| Partition setup at SS | 0 ps | +2.1 ps (walker `read_address[0]` to `compare_key[24]`) | +1.5 ps |
+| Partition hold | 0 ps | +9.3 ps (FF) | +6.2 ps |
+| Partition clock slew at TT | at most 60 ps | 43.5 ps | 55.9 ps |
+| Partition port skew | at most 50 ps | 25.4 ps | 31.2 ps |
+| Partition signal slew at SS | at most 320 ps | 316.4 ps | 314.4 ps |
+| Partition DRC, LVS, router markers | none | none | none |
+| Partition IR drop | 0.8% share | 0.68% at 31.82 mW | 0.70% at 32.69 mW |
+| Partition sign-off | SIGNOFF PASS | PASS (make signoff at 1b40da1) | PASS |
+| Top setup at SS | 0 ps | +3.4 ps (`m_axis_tready` to the north output buffer's gate enable) | +7.0 ps |
+| Top hold, every mode and corner | 0 ps | +0.6 ps (shift at FF), +2.9 ps in func | +4.4 ps |
+| Flat timing of both levels | 0 ps | setup +2.3 ps, hold +2.9 ps, every mode (`make flat-timing`) | setup +7.0 ps, hold +0.7 ps |
+| Top clock slew at TT | at most 60 ps | 62.33 ps on 1 of 13,083 pins (missed) | 41.1 ps |
+| Top DRC, LVS, router markers | none | none | none |
+| Top sign-off | SIGNOFF PASS | FAIL on that clock slew item; `levels` and `record` failed only for the scratch clone (no partition run of that GDS, no record row under the run's name) | PASS |
+| Clock insertion delay | at most 600 ps | 575.5 ps (`make check-clock`) | 745.3 ps (missed) |
+| Clock skew | at most 100 ps | 93.4 ps | 89.4 ps |
+| Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (top share 1.6%) | top 1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.9 mW; 1.77% to 2.21% at a partition (`make check-ir-sum`) | top 1.23% VDD, 1.58% VDD_JN; 1.82% to 2.27% at a partition |
+| Power-off acceptance | no unknown, joins match | pass: 0 spine flops unknown over 906 cycles, 3 batches matched after power-up | pass |
+| Scan shift through every chain | pass | pass: 16 top chains (231,228 bits), 2 partition chains (22,372 bits) | pass |
+| Partition utilisation | 52% | 52.0% at placement, 53.8% routed | 56.5% routed |
+| Channels | at most 12 um | 11.976 to 12.000 um | same |
+| SLVT share | at most 35% | 17.6% partition, 18.9% spine, 17.9% in all | 16.2% in all |
+| Partition cells | about 24,000 (corrected plan) | 24,212 synthesised, 25,783 placed | 24,212, 28,274 |
+| Spine cells | about 39,000 (corrected plan) | 48,067 placed | 52,638 placed |
+| Macros | 48 | 48 (6 per partition) | 48 |
+| Mutants, partition (all, control) | 85%, 70% | 90%, 80% | 90%, 80% |
+| Mutants, top (all, control) | 85%, 70% | 93%, 90% | 93%, 90% |
+| Line and branch coverage | 90% | partition 99.4% / 99.2%, top 99.8% / 99.7% | partition 99.4% / 99.2%, top 99.8% / 99.7% |
 
-The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes).
-
-The partition figures are from run p20, four rounds of the closure ECO (`flow/scripts/eco.tcl`, with the old tree's settings, which `flow/partition/eco.mk` has since replaced by the new tree's two rounds) on p15, which was built from synthesis with the scripts of commit 57f7ff1. Rounds 1 and 2 (p17) ran with the equivalent scripts of commits 7e308c4 and c572745, and rounds 3 and 4 with the script of this commit except for comments, messages, the retry of a route that stops on an access point and the release of FIRM cells before a rail-end move, which p20's tree did not have (`runs/join_partition_eco_reroute.rst`, `runs/join_partition_gate_copies.rst`, `runs/join_partition_eco_mend.rst`). The top figures are from run e12, which is e10 with two drivers swapped for their SLVT twins (`flow/engine/slew_swap.tcl`, no wire changed), and e10 is one round of the closure ECO on e9 (settings in `flow/engine/eco.mk`), which keeps the tree and every wire that it does not touch. e9 was built from synthesis with the scripts of commits 7fe117e and 4e71aef on p15's views for its tree, with its grid built again on the routed database by `flow/engine/grid_eco.tcl`. e12's GDS was merged with p20's, and it was signed off with p20's views (`runs/join_engine_top.rst`), as were the own scripts. `runs/signoff.csv` holds the records of the sign-off runs of p20 and of e12 with p20. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 3bcebf7 in 16 min 24 s, beside scratch routing runs; the commits after it change only documents, records and a comment.
+The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes). The old-tree figures are from p20 and e12 as recorded in `runs/join_engine_top.rst` and the records it names.
 
 ## RTL freeze
 
@@ -54,12 +56,13 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions, each ending on a spine flop with a reset), both levels routed to GDS with no router marker, SIGNOFF PASS at both levels (p20, and e12 with p20 inside), the power-off acceptance simulation and the scan shift simulation of every chain on the routed netlists, clock skew and flat timing over both levels, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
+Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS of the partition with it from `make signoff`, the hand-off views and IR maps of the old-tree hand-off (`runs/handoff.rst`), and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
 
 Open (figures in `signoff/pending`):
-- Clock insertion delay of the signed-off hand-off: 745.3 ps on p20 and e12 against 600 ps. The new tree gives 558.7 ps and 90.7 ps of skew as routed (e15 with p24), and the row stays until a closed hand-off with it is measured. Inside the partition, p24 misses the specification's segment budget of 170 ps and 40 ps of spread by 17.6 and 9.8 ps, which the whole insertion absorbs.
-- Closure of the top with the new tree. Its closure round on e15 left 2,110 router markers between kept wires and rerouted nets, most of them in the spine's west 100 um, and now stops there. The partition's rounds have run only in scratch builds, and the top has not been built on their views.
-- One `make signoff` from a clean checkout. Runs at commits 8477102 and c93bece were stopped in the partition's first closure round, whose router was held at store 2's pins (`runs/clock_tree.rst`). In the second the partition reached its GDS in about 32 min, and e15 took about 2 h 20 min from synthesis to extraction. With three partition rounds of about 20 to 45 min on four threads, the run is expected to take 6 to 7 h.
+- The top's clock slew at TT on the new tree: 62.33 ps at one register's clock pin of e16, against 60 ps. The closure round now moves the 7 registers that lie more than 40 um from their leaf buffer to a nearer leaf (commit 63e1d0d). That round has not yet been through sign-off.
+- One `make signoff` from a clean checkout that reaches a verdict at both levels. The run at 1b40da1 passed the partition and was stopped in the top's global route. At the present commit it should take about 6 h 40 min: 1 h 38 min for the partition to its views, about 2 h for the top to its first GDS, 1 h 22 min for the closure round, and the top's sign-off.
+- The clock insertion row stays in `signoff/pending` until that run measures it: 575.5 ps on e16 with p24 r3, and 745.3 ps on the signed-off p20 and e12.
+- The hand-off views, IR maps and integration notes still describe p20 and e12, and release 1.0 waits for the signed-off new-tree build.
 
 ## Tools
 
@@ -73,7 +76,7 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the directory update proof (`make formal`), the partition through global placement with its two checks (floorplan, scan chains and constraints) and early sign-off, and early sign-off of the top on its synthesised netlist.
 
-`make -k signoff` builds both levels to GDS, runs the sign-off command at each level and then the own scripts on the routed results. It takes hours. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
+`make -k signoff` builds both levels to GDS, runs the sign-off command at each level and then the own scripts on the routed results. It takes hours. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
 
 ## Layout
 
