@@ -10,7 +10,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 - The top, e16, is the same commit's top on views of p24 r3 whose LEF and Liberty are byte-identical to the run's, built in a scratch clone with one closure round (round 2 of that commit stopped on pins without access point and was taken out of the flow in commit 3d7cc39) and the SLVT swap. Its sign-off run passes every check but one: 1 of 13,083 register clock pins has 62.33 ps of slew at TT against 60 ps (`clocks`). The closure round now moves the 7 registers of e16 that lie more than 40 um from their leaf buffer to nearer leaves, and repairs hold after the move (commits 63e1d0d and e572afe). That round has not yet been through sign-off.
 - The project's own scripts pass on e16 with p24 r3 in every instance. Clock insertion is 575.5 ps over all 57,466 `clk` sinks (limit 600 ps) with 93.4 ps of skew.
 
-The hand-off that has passed sign-off at both levels is still p20 with e12, on the old tree, whose insertion is 745.3 ps (`signoff/pending`). `make signoff` at the present commit has not been run. From the stage times of the runs above it should take about 6 h 40 min.
+CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 0e38629 in 14 min 8 s. The hand-off that has passed sign-off at both levels is still p20 with e12, on the old tree, whose insertion is 745.3 ps (`signoff/pending`). `make signoff` at the present commit has not been run. From the stage times of the runs above it should take about 6 h 40 min.
 
 ## Targets
 
