@@ -72,7 +72,32 @@ The ``levels`` and ``record`` items fail because of the scratch clone: it held n
 
 The power and IR checks of that run found no sign-off of the partition in the scratch clone, so they counted the partitions at 0 W (VDD_JN 0.00%). They were run again with the partition's own run and views from ``make signoff`` (``--only power,ir``): 284.9 mW at the workload, 31.8 mW a partition, and drops of 1.20% on VDD, 1.54% on VDD_JN and 1.13% on VSS, against the top's share of 1.6%.
 
-Setup is +3.4 ps at SS (``m_axis_tready`` to the north output buffer's clock gate enable) and hold +0.6 ps (shift at FF), +2.9 ps in the functional mode. The one clock pin over its slew limit belongs to a register 59 um from the buffer of its 20-register leaf (``clknet_leaf_25_clock_flops_2_net``, a ``BUFx24`` at the leaf's west end). The tree's clusters are limited to 30 um across (``flow/engine/cts.mk``), and 7 registers of e16 as routed lie more than 40 um from their leaf buffer. Round 1 now moves such a register, after its repairs, to the nearest leaf of the same root (``ECO_LEAF_REACH``), and repairs hold once more (commits 63e1d0d and e572afe). On e16 that moves the 7 registers to leaves 6.6 to 18.8 um away, and the second hold repair inserts 3 buffers. A first try moved them before the repairs, and the port buffering then stopped with EST-0104 (inconsistent parasitics state). A second try moved them after the repairs alone, and on estimates two shift paths beside the moved registers read -0.9 and +1.0 ps of hold. That round has not yet been through sign-off.
+Setup is +3.4 ps at SS (``m_axis_tready`` to the north output buffer's clock gate enable) and hold +0.6 ps (shift at FF), +2.9 ps in the functional mode. The one clock pin over its slew limit belongs to a register 59 um from the buffer of its 20-register leaf (``clknet_leaf_25_clock_flops_2_net``, a ``BUFx24`` at the leaf's west end). The tree's clusters are limited to 30 um across (``flow/engine/cts.mk``), and 7 registers of e16 as routed lie more than 40 um from their leaf buffer. Round 1 now moves such a register, after its repairs, to the nearest leaf of the same root (``ECO_LEAF_REACH``), and repairs hold once more (commits 63e1d0d and e572afe). On e16 that moves the 7 registers to leaves 6.6 to 18.8 um away, and the second hold repair inserts 3 buffers. A first try moved them before the repairs, and the port buffering then stopped with EST-0104 (inconsistent parasitics state). A second try moved them after the repairs alone, and on estimates two shift paths beside the moved registers read -0.9 and +1.0 ps of hold. Its result is below (e16 r1b).
+
+Round 1 with the far-register move (e16 r1b)
+--------------------------------------------
+
+Round 1 of the present commit (script and settings identical to those of ``flow/engine/eco.mk``, 11 threads) ran on e16 as routed. It moved the 7 registers, inserted 3 more hold buffers, changed 1,115 cells in all, and routed clean in 10 iterations (24,646, 3,624, 2,483, 152, 15, 7, 7, 1, 1, 0). The swap found no driver over 310 ps. The sign-off command's slack, clocks, electrical and routing checks then passed (``--only``, 8 jobs)::
+
+    PASS  electrical   19 of 19 items passed, 155 s
+    PASS  slack        54 of 54 items passed, 156 s
+    PASS  clocks       21 of 21 items passed, 498 s
+    PASS  routing      6 of 6 items passed, 554 s
+    figures: ... setup_slack_ns=0.000805 hold_slack_ns=0.001409
+
+=========================  ==========  ==================  ==================
+Figure                     Limit       e16 r1              e16 r1b
+=========================  ==========  ==================  ==================
+Setup at SS                0           +3.4 ps             +0.8 ps
+Hold, worst                0           +0.6 ps             +1.4 ps
+Clock slew at TT           60 ps       62.33 ps (1 pin)    41.8 ps
+Port skew                  50 ps       37.3 ps             36.8 ps
+Signal slew at SS          320 ps      309.5 ps            306.8 ps
+Insertion (check-clock)    600 ps      575.5 ps            574.5 ps
+Skew (check-clock)         100 ps      93.4 ps             93.3 ps
+=========================  ==========  ==================  ==================
+
+Setup lost 2.6 ps, since the moved registers' paths were not repaired for setup after the move. Flat timing with p24 r3 passes in every mode (setup +0.8 ps in off at SS, hold +2.0 ps at FF). DRC, LVS, IR drop, the benches and the own simulations were not run on e16 r1b. Since the partition and the top's base stages repeat exactly, ``make signoff`` at the present commit should rebuild e16 r1b.
 
 The project's own scripts ran on e16 with p24 r3 in every instance:
 
@@ -224,4 +249,4 @@ Top, hold::
 Not yet checked
 ---------------
 
-``make signoff`` has not run at commit 3d7cc39, whose top is e16 as signed off here. From the stage times above, a run takes about 1 h 38 min for the partition to its views, 2 h for the top to its first GDS, 1 h 22 min for the closure round and 6 min for the swap and GDS, before the top's sign-off.
+``make signoff`` has not run since 1b40da1. From the stage times above, a run at the present commit takes about 1 h 38 min for the partition to its views, 2 h for the top to its first GDS, 1 h 22 min for the closure round and 6 min for the swap and GDS, and then the top's sign-off (1 h 30 min at 4 jobs for e16, most of it DRC), about 6 h 40 min in all.

@@ -586,3 +586,13 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - stopped twice on a scan flop's SE pin without access point
      - 71 cells changed, 1,596 neighbouring nets
      - ``make_signoff.rst``
+   * - e16 r1b
+     - ``join_engine``, round 1 with the far-register move (present commit), then the swap
+     - sign-off (slack, clocks, electrical, routing)
+     - +0.8
+     - 0
+     - +1.4
+     - 0 (global route)
+     - 0 (routed clean in 10 iterations)
+     - clock slew at TT 41.8 ps; insertion 574.5 ps, skew 93.3 ps; DRC, LVS and IR not run
+     - ``make_signoff.rst``
