@@ -97,7 +97,7 @@ Insertion (check-clock)    600 ps      575.5 ps            574.5 ps
 Skew (check-clock)         100 ps      93.4 ps             93.3 ps
 =========================  ==========  ==================  ==================
 
-Setup lost 2.6 ps, since the moved registers' paths were not repaired for setup after the move. Flat timing with p24 r3 passes in every mode (setup +0.8 ps in off at SS, hold +2.0 ps at FF). DRC, LVS, IR drop, the benches and the own simulations were not run on e16 r1b. Since the partition and the top's base stages repeat exactly, ``make signoff`` at the present commit should rebuild e16 r1b.
+Setup lost 2.6 ps, since the moved registers' paths were not repaired for setup after the move. Flat timing with p24 r3 passes in every mode (setup +0.8 ps in off at SS, hold +2.0 ps at FF). A second run with the partition's own sign-off and views (``--only lvs,power,ir,equiv``) passed all four checks, with the same drops as e16 (1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.9 mW). DRC, the benches and the own simulations were not run on e16 r1b. Since the partition and the top's base stages repeat exactly, ``make signoff`` at the present commit should rebuild e16 r1b.
 
 The project's own scripts ran on e16 with p24 r3 in every instance:
 

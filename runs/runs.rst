@@ -594,5 +594,5 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - +1.4
      - 0 (global route)
      - 0 (routed clean in 10 iterations)
-     - clock slew at TT 41.8 ps; insertion 574.5 ps, skew 93.3 ps; DRC, LVS and IR not run
+     - clock slew at TT 41.8 ps; insertion 574.5 ps, skew 93.3 ps; LVS, equivalence and IR pass, DRC not run
      - ``make_signoff.rst``

@@ -7,10 +7,10 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 **Status: not signed off.** The new clock tree closes at both levels, but not yet in one run of `make signoff`, and the top misses one sign-off item. The figures below come from these runs (`runs/make_signoff.rst`):
 
 - The partition, p24 r3, was built by `make -j 2 -k signoff` from a clean clone of commit 1b40da1 with an empty build folder, through its three closure rounds. Its sign-off run gave SIGNOFF PASS (27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in that clone), and its figures are recorded in `runs/signoff.csv`. The run was then stopped in the top's global route, because the whole run could not end within the time available.
-- The top, e16, is the same commit's top on views of p24 r3 whose LEF and Liberty are byte-identical to the run's, built in a scratch clone with one closure round (round 2 of that commit stopped on pins without access point and was taken out of the flow in commit 3d7cc39) and the SLVT swap. Its sign-off run passes every check but one: 1 of 13,083 register clock pins has 62.33 ps of slew at TT against 60 ps (`clocks`). The closure round of the present commit moves the 7 registers of e16 that lie more than 40 um from their leaf buffer to nearer leaves and repairs hold after the move (commits 63e1d0d and e572afe). On e16 (run e16 r1b) it passes the sign-off command's slack, clocks, electrical and routing checks: setup +0.8 ps, hold +1.4 ps, clock slew 41.8 ps at TT. DRC, LVS, IR drop and the benches were not run on it.
+- The top, e16, is the same commit's top on views of p24 r3 whose LEF and Liberty are byte-identical to the run's, built in a scratch clone with one closure round (round 2 of that commit stopped on pins without access point and was taken out of the flow in commit 3d7cc39) and the SLVT swap. Its sign-off run passes every check but one: 1 of 13,083 register clock pins has 62.33 ps of slew at TT against 60 ps (`clocks`). The closure round of the present commit moves the 7 registers of e16 that lie more than 40 um from their leaf buffer to nearer leaves and repairs hold after the move (commits 63e1d0d and e572afe). On e16 (run e16 r1b) it passes the sign-off command's slack, clocks, electrical, routing, LVS, equivalence, power and IR checks: setup +0.8 ps, hold +1.4 ps, clock slew 41.8 ps at TT, IR drop as for e16. DRC and the benches were not run on it.
 - The project's own scripts pass on e16 with p24 r3 in every instance. Clock insertion is 575.5 ps over all 57,466 `clk` sinks (limit 600 ps) with 93.4 ps of skew.
 
-CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 0e38629 in 14 min 8 s. The hand-off that has passed sign-off at both levels is still p20 with e12, on the old tree, whose insertion is 745.3 ps (`signoff/pending`). `make signoff` at the present commit has not been run. From the stage times of the runs above it should take about 6 h 40 min.
+CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 0e38629 in 14 min 8 s, and the later commits change only documents and records. The hand-off that has passed sign-off at both levels is still p20 with e12, on the old tree, whose insertion is 745.3 ps (`signoff/pending`). `make signoff` at the present commit has not been run. From the stage times of the runs above it should take about 6 h 40 min.
 
 ## Targets
 
@@ -59,7 +59,7 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS of the partition with it from `make signoff`, the hand-off views and IR maps of the old-tree hand-off (`runs/handoff.rst`), and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
 
 Open (figures in `signoff/pending`):
-- The top's clock slew at TT on the new tree: 62.33 ps at one register's clock pin of e16, against 60 ps. The present closure round, which moves the 7 registers that lie more than 40 um from their leaf buffer to nearer leaves, gives 41.8 ps, and passes the slack, clocks, electrical and routing checks with setup +0.8 ps and hold +1.4 ps (e16 r1b). Its DRC, LVS, IR drop and benches have not been run.
+- The top's clock slew at TT on the new tree: 62.33 ps at one register's clock pin of e16, against 60 ps. The present closure round, which moves the 7 registers that lie more than 40 um from their leaf buffer to nearer leaves, gives 41.8 ps, and passes the slack, clocks, electrical and routing checks with setup +0.8 ps and hold +1.4 ps (e16 r1b). Its LVS, equivalence and IR checks pass too, and its DRC and benches have not been run.
 - One `make signoff` from a clean checkout that reaches a verdict at both levels. The run at 1b40da1 passed the partition and was stopped in the top's global route. At the present commit it should take about 6 h 40 min: 1 h 38 min for the partition to its views, about 2 h for the top to its first GDS, 1 h 22 min for the closure round, and the top's sign-off.
 - The clock insertion row stays in `signoff/pending` until that run measures it: 575.5 ps on e16 with p24 r3, and 745.3 ps on the signed-off p20 and e12.
 - The hand-off views, IR maps and integration notes still describe p20 and e12, and release 1.0 waits for the signed-off new-tree build.
