@@ -314,14 +314,15 @@ clean-partition:
 ENGINE_FINAL_NETLIST := $(ENGINE_FINAL_DIR)/6_final.v
 
 .PHONY: signoff partition-signoff engine-signoff own-signoff-checks
+# Both sign-off runs apply the release bars (an open item fails) and record their figures.
 # The partition's run takes 4 jobs, since under make -j 2 it runs beside the top's flow on ENGINE_CORES threads.
 partition-signoff: $(PARTITION_FINAL)/6_final.gds
-	signoff run signoff/$(PARTITION).toml -j 4 --record --out $(BUILD)/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j 4 --release --record --out $(BUILD)/signoff/$(PARTITION)
 
 # The IR sum reads the figures of both sign-off runs, so it follows the top's run, whatever that run's verdict.
 # Beside the run it would read a folder that the run empties at its start.
 engine-signoff: $(ENGINE_FINAL_DIR)/6_final.gds
-	status=0; signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
+	status=0; signoff run signoff/join_engine.toml -j 8 --release --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
 	  --out $(BUILD)/signoff/join_engine || status=$$?; \
 	$(CHECK_IR_SUM) || status=1; \
 	exit $$status
