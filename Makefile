@@ -314,15 +314,16 @@ clean-partition:
 ENGINE_FINAL_NETLIST := $(ENGINE_FINAL_DIR)/6_final.v
 
 .PHONY: signoff partition-signoff engine-signoff own-signoff-checks
-# Both sign-off runs apply the release bars (an open item fails) and record their figures.
+# Both sign-off runs record their figures in runs/signoff.csv. The sign-off command refuses --release with
+# --record, since a release compares its figures with the record: make release runs after make signoff.
 # The partition's run takes 4 jobs, since under make -j 2 it runs beside the top's flow on ENGINE_CORES threads.
 partition-signoff: $(PARTITION_FINAL)/6_final.gds
-	signoff run signoff/$(PARTITION).toml -j 4 --release --record --out $(BUILD)/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j 4 --record --out $(BUILD)/signoff/$(PARTITION)
 
 # The IR sum reads the figures of both sign-off runs, so it follows the top's run, whatever that run's verdict.
 # Beside the run it would read a folder that the run empties at its start.
 engine-signoff: $(ENGINE_FINAL_DIR)/6_final.gds
-	status=0; signoff run signoff/join_engine.toml -j 8 --release --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
+	status=0; signoff run signoff/join_engine.toml -j 8 --record -D partition_views=$(ENGINE_PARTITION_VIEWS) \
 	  --out $(BUILD)/signoff/join_engine || status=$$?; \
 	$(CHECK_IR_SUM) || status=1; \
 	exit $$status
@@ -337,3 +338,15 @@ own-signoff-checks: $(PARTITION_FINAL)/6_final.gds $(ENGINE_FINAL_DIR)/6_final.g
 	  POWER_OFF_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v
 
 signoff: partition-signoff engine-signoff own-signoff-checks
+
+# The release bars (an open item fails, the figures must lie within 2% of runs/signoff.csv), each level in a
+# folder of its own, so that the recorded runs stay where the top's levels and IR checks read them
+.PHONY: release partition-release engine-release
+partition-release: $(PARTITION_FINAL)/6_final.gds
+	signoff run signoff/$(PARTITION).toml -j 4 --release --out $(BUILD)/signoff/$(PARTITION).release
+
+engine-release: $(ENGINE_FINAL_DIR)/6_final.gds
+	signoff run signoff/join_engine.toml -j 8 --release -D partition_views=$(ENGINE_PARTITION_VIEWS) \
+	  --out $(BUILD)/signoff/join_engine.release
+
+release: partition-release engine-release
