@@ -61,7 +61,7 @@ check_run = status=0; $(2) > $(1) 2>&1 || status=$$?; grep -v -E '$(CHECK_NOISE)
 
 check_upper = $(subst slow,SLOW,$(subst fast,FAST,$(1)))
 
-.PHONY: check-utilisation check-slvt check-clock flat-timing check-ir-sum layout-checks check-force
+.PHONY: check-utilisation check-slvt check-clock clock-report flat-timing check-ir-sum layout-checks check-force
 
 # The exports and flat sessions run at every call, since variables that make does not track choose their inputs.
 check-force:
@@ -122,6 +122,21 @@ check-clock: $(CHECK_FLAT_INPUTS) flow/checks/clock_tree.tcl
 	mkdir -p $(CHECK_LEVELS)/clock
 	@$(call check_run,$(CHECK_LEVELS)/clock/func_slow.log,$(call check_flat,slow,func,propagated, \
 	  CHECK_SUMMARY=$(CHECK_LEVELS)/clock/summary.txt) $(CHECK_STA) flow/checks/clock_tree.tcl)
+
+# Insertion delay and skew of every clock, for the integration notes: clk at FF, pclk in func and scan_clk in
+# shift at SS and FF. The specification limits clk only (check-clock), so these sessions judge nothing.
+CHECK_CLOCK_REPORTS := clk_func_fast pclk_func_slow pclk_func_fast scan_clk_shift_slow scan_clk_shift_fast
+
+$(CHECK_LEVELS)/clock/%.txt: $(CHECK_FLAT_INPUTS) flow/checks/clock_tree.tcl check-force
+	mkdir -p $(@D)
+	@$(call check_run,$(@:.txt=.log),$(call check_flat,$(lastword $(subst _, ,$*)),$(word 2,$(subst _, ,$(subst scan_clk,scan-clk,$*))),propagated, \
+	  CHECK_CLOCK_NAME=$(subst scan-clk,scan_clk,$(firstword $(subst _, ,$(subst scan_clk,scan-clk,$*)))) CHECK_SUMMARY=$@.new) \
+	  $(CHECK_STA) flow/checks/clock_tree.tcl)
+	mv $@.new $@
+
+clock-report: $(foreach report,$(CHECK_CLOCK_REPORTS),$(CHECK_LEVELS)/clock/$(report).txt)
+	@cat $^ > $(CHECK_LEVELS)/clock/report.txt
+	@cat $(CHECK_LEVELS)/clock/report.txt
 
 # Flat timing, one session for each mode and corner
 CHECK_MODES      := func off shift

@@ -1,6 +1,18 @@
-# Insertion delay and skew of clk over every register clock pin of both levels, at one corner
+# Insertion delay and skew of one clock over every register clock pin of both levels, at one corner
+#
+# CHECK_CLOCK_NAME selects the clock (clk by default). The specification limits clk only, so for pclk and
+# scan_clk the script reports the figures and judges none.
 
 source [file dirname [info script]]/flat_design.tcl
+
+set clock_name clk
+if {[info exists ::env(CHECK_CLOCK_NAME)]} {
+  set clock_name $::env(CHECK_CLOCK_NAME)
+}
+if {[get_clocks -quiet $clock_name] eq ""} {
+  error "no clock $clock_name in $::env(CHECK_MODE) mode"
+}
+set judged [expr {$clock_name eq "clk"}]
 
 set latency_limit 600.0
 set skew_limit 100.0
@@ -22,20 +34,20 @@ foreach memory $memories {
   }
 }
 
-# Latency of each clk sink
+# Latency of each sink of the clock
 # A pin's latency is taken midway between its early and late arrival, as the port budgets take it, so the 5%
 # derates do not count as skew. Insertion delay is the late arrival.
 set partitions [lmap partition [get_cells -filter "ref_name == join_partition" *] {get_full_name $partition}]
 set latencies {}
 dict for {name pin} $sinks {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {"clk" ni $clocks} {
+  if {$clock_name ni $clocks} {
     continue
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-    error "no clk arrival at [get_full_name $pin]"
+    error "no $clock_name arrival at [get_full_name $pin]"
   }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {$cell in $memories} {
@@ -48,7 +60,7 @@ dict for {name pin} $sinks {
   lappend latencies [list $name $group [expr {($early + $late) / 2.0}] $late]
 }
 if {[llength $latencies] == 0} {
-  error "clk reaches no register"
+  error "$clock_name reaches no register"
 }
 
 # Report by group
@@ -58,7 +70,7 @@ proc line {text} {
   puts $text
   puts $summary $text
 }
-line "clk sinks at $::env(CHECK_CORNER), $::env(CHECK_MODE) mode, $::env(CHECK_CLOCKS) clocks"
+line "$clock_name sinks at $::env(CHECK_CORNER), $::env(CHECK_MODE) mode, $::env(CHECK_CLOCKS) clocks"
 line [format "%-22s %6s %10s %10s %10s" group pins "min (ps)" "max (ps)" "late (ps)"]
 foreach group {"spine registers" "memory clock pins" "partition registers" all} {
   set members [expr {$group eq "all" ? $latencies : [lsearch -all -inline -index 1 -exact $latencies $group]}]
@@ -79,6 +91,12 @@ set insertion [tcl::mathfunc::max {*}[lmap entry $latencies {lindex $entry 3}]]
 set skew [expr {[lindex $latest 2] - [lindex $earliest 2]}]
 line [format "earliest %.1f ps at %s" [lindex $earliest 2] [lindex $earliest 0]]
 line [format "latest %.1f ps at %s" [lindex $latest 2] [lindex $latest 0]]
+if {!$judged} {
+  line [format "insertion delay %.1f ps, skew %.1f ps (no limit in the specification)" $insertion $skew]
+  close $summary
+  puts "check-clock: $clock_name reported"
+  exit 0
+}
 line [format "insertion delay %.1f ps (at most %.0f), skew %.1f ps (at most %.0f)" $insertion $latency_limit \
   $skew $skew_limit]
 
