@@ -6,11 +6,9 @@ Integration notes
 Which build to take
 -------------------
 
-Two builds of the block exist, and the figures below always say which one they come from.
+The hand-off is release 1.0: the partition p24 r3 and the top e16 r1b with p24 r3 in every instance, both built with the new clock tree by one run of ``make signoff`` from a clean checkout of commit eede22c (``runs/make_signoff.rst``). Both levels passed the sign-off command with SIGNOFF PASS, and the project's own checks passed on them; nothing is pending. Every figure below is from that build unless it names another.
 
-The signed-off hand-off is the partition run p20 with the top run e12 around it. Both levels passed the sign-off command with SIGNOFF PASS, and our own checks passed on them, except for the clock insertion delay. That is 745.3 ps against the specification's 600 ps, and it stands in ``signoff/pending``. These databases were built with the flow of commit 3a67fce and the commits that ``README.md`` names.
-
-The flow of the present checkout builds a new clock tree at both levels. ``make signoff`` took its partition (p24 r3) to SIGNOFF PASS, and its top (e16, built on the same views) gives 575.5 ps of insertion and 93.4 ps of skew after its closure round, but one of its register clock pins missed the clock slew limit at TT (62.33 ps against 60 ps). So the design is not signed off with the new tree, and a build from this checkout gives the new tree, not the signed-off databases.
+The earlier hand-off, the partition p20 with the top e12, passed sign-off at both levels but missed the clock insertion limit (745.3 ps against 600 ps). Its figures stay in ``runs/join_engine_top.rst`` for comparison, and it should no longer be used.
 
 ``make handoff`` writes every view of both levels from the final databases into ``build/handoff/``, with a manifest that gives each file's size and SHA-256, the commit and the sign-off verdict of the database it was written from. It never rebuilds a database.
 
@@ -26,7 +24,7 @@ SDC                        func and shift                                  func,
 UPF                        ``join_partition.upf``                          ``join_engine.upf``
 =========================  ==============================================  ==================================================
 
-The memory macros have no layout in the kit, so both GDS files hold empty cells for them (see Memory models). ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction. Each Liberty view is written in an OpenROAD session of its own, from constraints that leave the clock pins undriven. Its setup and clock-to-output arcs include the clock insertion, so the views must be timed with propagated clocks. The top's slow view, read back against the routed top at the stream ports, agreed within 4.33 ps (``runs/handoff.rst``). The hand-off SDC files are written by ``write_sdc`` from the routed database at SS, one for each mode, with the port budgets already resolved. The source constraints in ``flow/sdc/`` instead take the mode from ``SIGNOFF_MODE`` and source the procedure ``at_mean_arrival`` from the sign-off command's installation (``/opt/signoff/sdc.tcl``).
+The memory macros have no layout in the kit, so both GDS files hold empty cells for them (see Memory models). ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction. Each Liberty view is written in an OpenROAD session of its own, from constraints that leave the clock pins undriven. Its setup and clock-to-output arcs include the clock insertion, so the views must be timed with propagated clocks. The top's slow view, read back against the routed top at the stream ports, agreed within 2.49 ps (``runs/handoff.rst``). The hand-off SDC files are written by ``write_sdc`` from the routed database at SS, one for each mode, with the port budgets already resolved. The source constraints in ``flow/sdc/`` instead take the mode from ``SIGNOFF_MODE`` and source the procedure ``at_mean_arrival`` from the sign-off command's installation (``/opt/signoff/sdc.tcl``).
 
 Outline and pins
 ----------------
@@ -80,7 +78,7 @@ The stream band is wider than the spine because the spine's own 46 um edge gives
 Partition
 ^^^^^^^^^
 
-The partition die is 146.232 x 134.73 um, with a core of 144.072 x 132.57 um set in by 1.08 um on every side. The four store macros (``fakeram_256x128``) stand upright along the south edge, and the two directory macros (``fakeregfile_128x64``) sit between the store pairs. Utilisation is 52.0% at placement and 56.5% routed (p20).
+The partition die is 146.232 x 134.73 um, with a core of 144.072 x 132.57 um set in by 1.08 um on every side. The four store macros (``fakeram_256x128``) stand upright along the south edge, and the two directory macros (``fakeregfile_128x64``) sit between the store pairs. Utilisation is 52.0% at placement and 53.8% routed.
 
 Every one of the 731 signal pins is on the north edge, on M5. The ``clk`` pin is placed by the pin script at the middle of that edge (x = 73.116 um), so in the top the four stations' clock pins lie at x = 85.1, 243.3, 401.5 and 559.7 um. The partition's supply pins are its M6 straps, ``VDD`` and ``VSS``.
 
@@ -143,19 +141,21 @@ M8 and M9 carry all three nets in 2 um straps, 9 um apart for each net, so every
 
 The limit is a static drop of 3% at 1.25 times the power of the sustained probe workload, which is 2.4% at the workload's power. It is split into 0.8% inside a partition and 1.6% at the top, since the two drops add. All figures are at the workload's activity, with the memories' power taken as the estimates below.
 
-=====================================  ===========  ======================================  ====================================
-Figure                                 Limit        Measured                                Record
-=====================================  ===========  ======================================  ====================================
-Top drop on ``VDD``                    1.6%         1.23%                                   e12 with p20 sign-off
-Top drop on ``VDD_JN``                 1.6%         1.58%                                   e12 with p20 sign-off
-Top drop on ``VSS``                    1.6%         1.24%                                   e12 with p20 sign-off
-Partition's own drop                   0.8%         0.70% (4.87 mV)                         p20 sign-off
-``VDD_JN`` at a partition, summed      2.4%         1.82% to 2.27%                          ``make check-ir-sum``, e12 with p20
-Power on the workload, top             none         293.4 mW                                ``runs/signoff.csv``, e12 with p20
-Power on the workload, partition       none         32.7 mW                                 ``runs/signoff.csv``, p20
-=====================================  ===========  ======================================  ====================================
+=======================================  =====  =======================================  =======================================
+Figure                                   Limit  Measured                                 Record
+=======================================  =====  =======================================  =======================================
+Top drop on ``VDD``                      1.6%   1.20% (8.43 mV)                          top sign-off, ``runs/make_signoff.rst``
+Top drop on ``VDD_JN``                   1.6%   1.54% (10.75 mV, at ``u_partition_6``)   top sign-off
+Top drop on ``VSS``                      1.6%   1.13% (7.94 mV)                          top sign-off
+Partition's own drop                     0.8%   0.68% (4.74 mV)                          partition sign-off
+``VDD_JN`` at a partition, summed        2.4%   1.77% to 2.21%                           ``make check-ir-sum``
+Power on the workload, top               none   284.8 mW                                 ``runs/signoff.csv``
+Power on the workload, partition         none   31.8 mW                                  ``runs/signoff.csv``
+Current from ``VDD`` on the workload     none   43 mA (30.3 mW), 54 mA at 1.25 times     top sign-off, ``ir/VDD.log``
+Current from ``VDD_JN`` on the workload  none   364 mA (254.6 mW), 455 mA at 1.25 times  top sign-off, ``ir/VDD_JN.log``
+=======================================  =====  =======================================  =======================================
 
-The current drawn from each rail separately has not yet been measured. The IR drop of the new tree's build (e15) has not been read either.
+The currents are the power that the sign-off's IR solver spread over each net, divided by 0.70 V. ``runs/ir_*.svg`` draw the drop over each net (``runs/handoff.rst``). The earlier hand-off (e12 with p20) dropped 1.23%, 1.58% and 1.24% at the top at 293.4 mW.
 
 Power intent
 ------------
@@ -174,7 +174,7 @@ engine off      on            off           closed          ``clk`` and ``pclk``
 scan shift      on            on            forced open     ``scan_clk`` through the test muxes
 ==============  ============  ============  ==============  ========================================
 
-The acceptance case was simulated on the routed netlists of e12 with p20 (``make power-off-sim``). The engine was powered off while idle with every partition output forced unknown and powered up again. No top output and none of the 13,083 spine flops went unknown, and three batches after power-up matched the reference model. In that run the regulator model raised ``pwr_good`` 200 ns after ``pwr_req`` and dropped the rail 100 ns after ``pwr_req`` fell.
+The acceptance case was simulated on the release netlists by ``make signoff`` (``make power-off-sim``). The engine was powered off while idle with every partition output forced unknown and powered up again. No top output and none of the 13,083 spine flops went unknown over the 906 cycles watched, and three batches after power-up matched the reference model. In that run the regulator model raised ``pwr_good`` 200 ns after ``pwr_req`` and dropped the rail 100 ns after ``pwr_req`` fell.
 
 Power sequence
 --------------
@@ -236,21 +236,36 @@ In the new tree, the trunk runs from the corner up the west channel and east alo
 
 The chip's tree must balance its own flops against the block's insertion delay, that is the arrival of ``clk`` at the block's registers after the ``clk`` pin. Figures are from ``make check-clock`` at SS over all 57,466 ``clk`` sinks of both levels. The latency of a sink is taken midway between its early and late arrival, and the insertion is the largest late arrival.
 
-====================================  ================================  ====================================  ====================================
-Figure                                Signed-off hand-off (e12, p20)    New tree as routed (e15, p24)         New tree, closure round (e16, p24 r3)
-====================================  ================================  ====================================  ====================================
-Partition clock pins                  432.9 to 444.4 ps                 346.0 to 366.5 ps                     not read
-Partition tree, after its pin         170 to 250 ps                     137.8 to 187.6 ps                     193.7 ps mean at SS, 45.2 ps of skew
-Sink latency, spine                   607.4 to 696.8 ps                 430.4 to 520.2 ps                     443.4 to 529.8 ps
-Sink latency, partition registers     609.5 to 690.0 ps                 456.6 to 521.1 ps                     473.7 to 536.8 ps
-Insertion delay (limit 600 ps)        745.3 ps                          558.7 ps                              575.5 ps
-Skew (limit 100 ps)                   89.4 ps                           90.7 ps                               93.4 ps
-Record                                ``runs/join_engine_top.rst``      ``runs/clock_tree.rst``               ``runs/make_signoff.rst``
-====================================  ================================  ====================================  ====================================
+====================================  ====================================  ================================
+Figure                                Release 1.0 (e16 r1b, p24 r3)         Earlier hand-off (e12, p20)
+====================================  ====================================  ================================
+Sink latency, spine                   442.6 to 528.3 ps                     607.4 to 696.8 ps
+Sink latency, memory clock pins       489.6 to 527.4 ps                     not read
+Sink latency, partition registers     473.5 to 535.9 ps                     609.5 to 690.0 ps
+Partition tree, after its pin         193.7 ps mean at SS, 45.2 ps of skew  170 to 250 ps
+Insertion delay (limit 600 ps)        574.5 ps                              745.3 ps
+Skew (limit 100 ps)                   93.3 ps                               89.4 ps
+Record                                ``runs/make_signoff.rst``             ``runs/join_engine_top.rst``
+====================================  ====================================  ================================
 
-The hand-off's insertion misses the specification's limit. The new tree meets it after the closure rounds of both levels, but that build has not yet passed sign-off at the top. The mean arrival at the port registers, from which the port budgets count, is computed by the SDC at run time and is not in the run records. The insertion delay of ``pclk`` and of ``scan_clk`` has not yet been measured. In shift, ``scan_clk`` reaches the 161 ``pclk`` flops about 300 ps before the spine's ``clk`` flops, an estimate from the design review (row C6).
+``make clock-report`` gives the same figures for the other clocks and corners, on the release databases. The specification limits only ``clk``, so these are for the chip's own balancing and are not judged:
 
-The clock slew at TT is 41.1 ps at the top (e12 with p20) and 55.9 ps in the partition (p20), against a limit of 60 ps.
+==============  =======  ======  ======  ==============  ==============  =========
+Clock           Mode     Corner  Sinks   Latency (ps)    Insertion (ps)  Skew (ps)
+==============  =======  ======  ======  ==============  ==============  =========
+``clk``         func     SS      57,466  442.6 to 535.9  574.5           93.3
+``clk``         func     FF      57,466  317.0 to 392.4  420.3           75.5
+``pclk``        func     SS      169     605.5 to 622.6  664.7           17.0
+``pclk``        func     FF      169     378.8 to 395.9  421.6           17.1
+``scan_clk``    shift    SS      57,635  463.0 to 556.3  597.0           93.3
+``scan_clk``    shift    FF      57,635  326.9 to 404.1  433.0           77.2
+==============  =======  ======  ======  ==============  ==============  =========
+
+``pclk`` enters in the APB band and is buffered down the west edge to its test mux at the southwest corner before it reaches its 169 flops, so its path is longer than that of ``clk``. In shift, ``scan_clk`` reaches every ``clk`` and ``pclk`` flop through the two test muxes, so it has 169 more sinks than ``clk``.
+
+The port budgets count from the mean ``clk`` arrival at the spine's registers, which the sign-off run computes at run time as the constraints do: 510.6 ps at SS, 411.9 ps at TT and 360.1 ps at FF for ``clk``, and 614.4 ps at SS for ``pclk``. The stream port registers arrive within 17.6 ps of that mean at SS (the port skew check). So a chip flop that launches a stream input should be clocked about 510 ps after the ``clk`` pin at SS, or the chip must take the difference out of its budget.
+
+The clock slew at TT is 41.8 ps at the top and 43.5 ps in the partition, against a limit of 60 ps.
 
 Resets
 ------
@@ -328,7 +343,7 @@ Each budget is the part of the cycle that the chip may use outside the block. It
      -
      - asynchronous, wire bounded at 1 ns, no hold check
 
-``scan_mode`` is static through a test. At the hand-off, the top meets setup by 7.0 ps at SS (``m_axis_tready`` to the ``m_axis_tkeep`` registers) and hold by 4.4 ps (shift at FF), in every mode and corner, and flat timing of both levels passes (e12 with p20). Before its closure round, e15 reads +12.7 ps of setup and misses hold at FF by 1.8 ps on input stream registers (``runs/worst_paths.rst``). The top's port skew check passed in the sign-off of e12 with p20, and its figure is not in the run records. The partition's port skew is 31.2 ps at SS against 50 ps (p20).
+``scan_mode`` is static through a test. In release 1.0 the top meets setup by 0.8 ps at SS (``s_axis_tdata[483]`` to its skid register) and hold by 1.4 ps (shift at FF), in every mode and corner, and flat timing of both levels passes (setup +0.8 ps, hold +2.0 ps). The top's port skew is 36.8 ps at its worst and 17.6 ps on the ``clk`` ports at SS, and the partition's 25.4 ps, against 50 ps.
 
 For a reuse of ``join_partition`` on its own, its inputs have a budget of 300 ps with a minimum of 5 ps, and its outputs 350 ps with a minimum of 0 ps, against its ``clk``. In shift these become 3.0 ns and 3.5 ns of the 10 ns period. Their derivation is in ``specification.rst`` (Port budgets).
 
@@ -340,12 +355,20 @@ The block has full scan with 16 chains. Chain 2p + c starts at ``scan_in[2p+c]``
 ======================  ====================================================================
 Segment                 Length
 ======================  ====================================================================
-Partition chains        2,780 and 2,781 flops
-Spine segment           13,063 flops over the 16 chains, about 816 each, ``pclk`` flops first
-Whole top chain         about 3,597 flops on average
+Partition chains        2,780 (chain 0) and 2,781 flops (chain 1)
+Spine segment           13,063 flops over the 16 chains, 816 or 817 each, ``pclk`` flops first
+Whole top chain         3,596 to 3,598 flops (table below)
 ======================  ====================================================================
 
-The spine and whole-chain figures come from the shift record of e12 with p20 (``runs/join_engine_top.rst``). It compared 231,228 bits, which is four patterns of L + 16 bits on each chain, so the 16 chains hold 57,551 flops, 44,488 in the partitions and 13,063 in the spine. The exact length of each chain is in ``scan_chains.txt``, which the flow writes beside each final netlist, and it is not copied into the run records. The synchroniser flops are left out of the chains. Every scan flop is an SDFH cell, which has only an inverted output, so every stage inverts the shifted bit.
+=================================  ======
+Top chains                         Flops
+=================================  ======
+0, 2, 4, 6, 8, 10, 12, 14          3,596
+1                                  3,597
+3, 5, 7, 9, 11, 13, 15             3,598
+=================================  ======
+
+The lengths are from the shift simulation of the release netlists (``runs/make_signoff.rst``), which compared 231,228 bits on the 16 top chains and 22,372 on the 2 partition chains. The 16 chains hold 57,551 flops, 44,488 in the partitions and 13,063 in the spine. ``scan_chains.txt``, written beside each final netlist, gives every chain's flops in order. Chain 1 ends inverted: it passes an odd number of SDFH stages between ``scan_in[1]`` and ``scan_out[1]``, and the others an even number. The synchroniser flops are left out of the chains. Every scan flop is an SDFH cell, which has only an inverted output, so every stage inverts the shifted bit.
 
 ``scan_mode`` selects ``scan_clk`` at both test clock muxes and forces the clamps open and ``pwr_req`` high. ``scan_en`` selects the shift path of every scan flop and is also the test enable of every clock gate, so every gated clock runs during shift. It is a buffered net and never registered.
 
@@ -364,7 +387,7 @@ The spine and whole-chain figures come from the shift record of e12 with p20 (``
 
 The RTL wrapper uses the RVT ``AO22x2``, and the clock tree script swaps it for its SLVT twin. The muxes are plain AO22 gates and not glitch-free, so ``scan_mode`` should change only while the clocks are stopped. The constraints assume that the clocks which a mux leaves unselected are held low by the board or the tester. In the shift simulation ``scan_mode``, ``scan_en``, ``pwr_good``, ``rst_n`` and ``presetn`` are held high and ``clk`` and ``pclk`` low.
 
-The sign-off modes are functional, engine off and shift. Capture, with ``scan_mode`` high and ``scan_en`` low, is timed only in the flow's own constraint mode, in which both scan pins are free, and it has no sign-off mode of its own. No ATPG patterns have been generated, so the fault coverage is not yet measured. The shift simulation through every chain passed on the routed netlists of e12 with p20, on the 16 top chains and on the 2 partition chains (22,372 bits).
+The sign-off modes are functional, engine off and shift. Capture, with ``scan_mode`` high and ``scan_en`` low, is timed only in the flow's own constraint mode, in which both scan pins are free, and it has no sign-off mode of its own. No ATPG patterns have been generated, so the fault coverage is not yet measured. The shift simulation through every chain passed on the release netlists, on the 16 top chains (231,228 bits) and on the 2 partition chains (22,372 bits).
 
 Memory BIST
 -----------
@@ -402,29 +425,18 @@ What is open
    * - Item
      - Standing
      - Record
-   * - Clock insertion of the signed-off hand-off
-     - 745.3 ps against 600 ps, listed in ``signoff/pending``
-     - ``runs/join_engine_top.rst``
-   * - Closure of the partition with the new tree
-     - SIGNOFF PASS from ``make signoff`` at commit 1b40da1 (p24 r3)
-     - ``runs/make_signoff.rst``
-   * - Closure of the top with the new tree
-     - e16 passes sign-off but for one register clock pin at 62.33 ps of slew at TT against 60 ps
-     - ``runs/make_signoff.rst``
-   * - A full ``make signoff`` from a clean checkout
-     - the run at 1b40da1 passed the partition and was stopped in the top's global route; about 6 h 40 min expected
+   * - Release 1.0 sign-off
+     - SIGNOFF PASS at both levels from ``make signoff``; the release bars (``make release``) passed at the partition, and the top's release run had not finished when this note was written
      - ``runs/make_signoff.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)
      -
+   * - Margins
+     - setup +0.8 ps at SS on ``s_axis_tdata[483]``, hold +1.4 ps in shift at FF: a real macro or a new extraction needs both levels timed again
+     - ``runs/make_signoff.rst``
 
-These figures are not yet measured, and the chip team should not assume a value for them:
+These figures are not measured, and the chip team should not assume a value for them:
 
-- the current drawn from ``VDD`` and from ``VDD_JN`` separately,
-- the IR drop of the new tree's build,
-- the mean ``clk`` arrival at the port registers, from which the port budgets count,
-- the top's port skew figure,
-- the insertion delay of ``pclk`` and of ``scan_clk``,
-- the length of each scan chain in the final netlist,
-- the scan fault coverage,
-- the behaviour when the rail is lost less than three ``clk`` cycles after ``pwr_good`` falls.
+- the scan fault coverage (no ATPG patterns have been generated),
+- the behaviour when the rail is lost less than three ``clk`` cycles after ``pwr_good`` falls,
+- the dynamic drop of either rail; only the static drop is computed.

@@ -1,46 +1,63 @@
-Hand-off views of p20 and e12
+Hand-off views of release 1.0
 =============================
 
-``make handoff`` was run on the signed-off hand-off, the partition p20 (``build/join_partition/eco_4``) and the top e12 with p20 inside (``build/join_engine/swap``), at commit 684a483 with the hand-off rules not yet committed. It wrote the 27 views of both levels and the manifest in 7 min 17 s, one OpenROAD session at a time on 2 threads, and a second run from an empty folder gave byte-identical files. The partition's GDS, LEF and three Liberty views came out byte-identical to the views that e12 was signed off with. The manifest found both databases in their sign-off runs' inputs and gave both SIGNOFF PASS.
+``make handoff`` ran in the clone of ``make signoff`` at commit eede22c (``make_signoff.rst``), on the partition p24 r3 (``build/join_partition/eco_3``) and the top e16 r1b with p24 r3 inside (``build/join_engine/swap``). The partition's views were written at 23:40 UTC, after its sign-off run, and the top's from 01:20 to 01:23, while the top's sign-off ran, one OpenROAD session at a time on 2 threads. ``make handoff`` ran once more after both sign-off runs had ended, and wrote only the manifest again. The manifest gives both levels SIGNOFF PASS, each on the database that its run judged (``6_final.odb`` and ``6_final.gds`` match the run's inputs). It notes one tracked file changed in the clone's tree: ``runs/signoff.csv``, which the recorded runs rewrote. The partition's GDS, LEF and three Liberty views are byte for byte the views that the top was built and signed off with.
 
 =================  ===============  ===============
 View               join_partition   join_engine
 =================  ===============  ===============
-GDS                46,983,946 B     152,713,164 B
-LEF                121,030 B        167,900 B
-Liberty, SS        486,914 B        730,580 B
-Netlist            5,297,943 B      12,208,233 B
-Netlist, supplies  9,173,819 B      27,155,881 B
-SPEF, each corner  52,444,979 B     98,967,633 B
+GDS                44,254,948 B     144,055,564 B
+LEF                121,029 B        167,900 B
+Liberty, SS        486,788 B        729,871 B
+Netlist            4,850,150 B      11,628,969 B
+Netlist, supplies  8,837,907 B      26,601,246 B
+SPEF, each corner  49,482,055 B     89,690,988 B
 =================  ===============  ===============
 
 Liberty read-back
 -----------------
 
-``make handoff-liberty-check`` times the top's slow Liberty view in OpenSTA and compares it with OpenSTA on the routed top, the same database and SPEF at SS. Neither side has derates or uncertainty, because the Liberty view carries none. The check passed, with all 870 stream port bits within its limit of 5 ps:
+``make handoff-liberty-check`` times the top's slow Liberty view in OpenSTA and compares it with OpenSTA on the routed top, the same database and SPEF at SS. Neither side has derates or uncertainty, because the Liberty view carries none. It passed, with all 870 stream port bits within its limit of 5 ps:
 
-==================  ===============  ====  ===========  ===========  =================================
+==================  ===============  ====  ===========  ============  =======================================
 Port                Figure           Bits  Routed (ps)  Liberty (ps)  Largest difference (ps)
-==================  ===============  ====  ===========  ===========  =================================
-``m_axis_tdata``    clock to output  256   922.04       921.37       -1.41 (bit 113)
-``m_axis_tkeep``    clock to output  32    839.58       839.20       -0.89 (bit 0)
-``m_axis_tlast``    clock to output  1     900.06       896.41       -3.65
-``m_axis_tvalid``   clock to output  1     963.61       963.36       -0.25
-``s_axis_tready``   clock to output  1     874.88       870.55       -4.33
-``m_axis_tready``   setup            1     -289.10      -289.10      0.00
-``s_axis_tdata``    setup            512   -244.14      -244.14      +0.01 (bit 363)
-``s_axis_tkeep``    setup            64    -292.72      -292.72      0.00
-``s_axis_tlast``    setup            1     -379.94      -379.94      0.00
-``s_axis_tvalid``   setup            1     -251.05      -251.05      0.00
-==================  ===============  ====  ===========  ===========  =================================
+==================  ===============  ====  ===========  ============  =======================================
+``m_axis_tdata``    clock to output  256   774.78       774.51        -1.95 (bit 111)
+``m_axis_tkeep``    clock to output  32    698.97       698.14        -0.83 (bit 19)
+``m_axis_tlast``    clock to output  1     755.20       754.65        -0.55
+``m_axis_tvalid``   clock to output  1     762.74       762.44        -0.30
+``s_axis_tready``   clock to output  1     680.26       677.77        -2.49
+``m_axis_tready``   setup            1     -112.22      -112.22       0.00
+``s_axis_tdata``    setup            512   -69.74       -69.74        -0.01 (bit 332)
+``s_axis_tkeep``    setup            64    -142.60      -142.60       -0.01 (bit 49)
+``s_axis_tlast``    setup            1     -211.62      -211.62       0.00
+``s_axis_tvalid``   setup            1     -125.86      -125.86       0.00
+==================  ===============  ====  ===========  ============  =======================================
 
-Setup agrees exactly. Clock to output is 0.2 to 4.3 ps early in the view, most likely because the model's table leaves out the wire resistance from the last buffer to the port under the 5 fF load. The check failed as it should on a copy of the view without ``m_axis_tlast`` and ``s_axis_tdata[7]`` (2 missing), and with its limit set to 2 ps (``m_axis_tlast`` and ``s_axis_tready`` over).
+Clock to output is 0.3 to 2.5 ps early in the view, most likely because the model's table leaves out the wire resistance from the last buffer to the port under the 5 fF load. With the new tree, clock to output is about 150 ps shorter than in e12's views (922.04 ps on ``m_axis_tdata`` there), and the setup arcs about 170 ps less negative, since both carry the clock insertion. The check was seen to fail on a copy of e12's view without ``m_axis_tlast`` and ``s_axis_tdata[7]``, and with its limit set to 2 ps.
+
+IR maps
+-------
+
+``make ir-maps`` drew the static drop of each supply net from the two sign-off runs of ``make signoff`` at eede22c, at the workload's power (284.8 mW at the top, 31.8 mW in a partition). At the specification's 1.25 times that power every value is 1.25 times larger. The sign-off's own figures are the ones that count:
+
+=============================================  ===========  ======================================
+Picture                                        Worst drop   At
+=============================================  ===========  ======================================
+``ir_join_engine_VDD.svg``                     8.43 mV      a clock leaf buffer at (69.8, 148.8) um
+``ir_join_engine_VDD_JN.svg``                  10.75 mV     ``u_partition_6`` at (401.5, 260.7) um
+``ir_join_engine_VSS.svg``                     7.94 mV      ``u_partition_3`` at (559.7, 78.4) um
+``ir_join_partition_VDD.svg``                  4.74 mV      (65.3, 87.8) um in the partition
+``ir_join_partition_VSS.svg``                  2.63 mV      (111.1, 84.2) um in the partition
+=============================================  ===========  ======================================
+
+The top's solver treats each partition as one node, so the ``VDD_JN`` picture shows eight points.
 
 Notes
 -----
 
 - The kit's memories have no layout, so the GDS check lets only ``fake*`` cells be empty. It failed on a top GDS whose ``join_partition`` cell was emptied.
 - The top's database has no supply terminals. The netlist session adds ``VDD``, ``VDD_JN`` and ``VSS`` pins on the M9 straps for the LEF and the netlist with supplies, without writing the database back. The top's Liberty has no supply pins.
-- The top's Liberty views give ``min_clock_tree_path`` above ``max_clock_tree_path`` at TT and FF (462 against 346 ps at TT), since OpenSTA leaves the partitions' own trees out of those arcs. OpenSTA uses them only with ideal clocks, and the read-back with ideal clocks went wrong, so the manifest says the views are timed with propagated clocks.
+- The top's Liberty views give ``min_clock_tree_path`` above ``max_clock_tree_path`` at TT and FF (462 against 346 ps at TT in e12's views), since OpenSTA leaves the partitions' own trees out of those arcs. OpenSTA uses them only with ideal clocks, and the read-back with ideal clocks went wrong, so the manifest says the views are timed with propagated clocks.
 - ``write_timing_model`` keeps the constraints' ``BUFx2`` driver in the setup arcs of the data inputs, so a user who adds a driver counts it twice, which is pessimistic.
-- Not run: ``make handoff`` with ``-j``, and on the databases of the new tree, which are not yet closed.
+- Not run: ``make handoff`` with ``-j``.

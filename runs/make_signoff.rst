@@ -1,144 +1,128 @@
-make signoff with the new clock tree
-====================================
+make signoff at eede22c: both levels to a verdict
+=================================================
 
-``make -j 2 -k signoff`` ran from a clean clone of commit 1b40da1, with an empty build folder, from 13:51:34 UTC. It took the partition through its three closure rounds to SIGNOFF PASS, and was stopped in the top's global route at 16:00:41, because the top could not have finished in the time available. The same top had been started two hours earlier in a scratch clone of the same commit, on views whose LEF and Liberty are byte for byte those of the run's partition, and it was taken from there to sign-off (run e16 below). So both levels have now been closed with the new tree, but not in one run of ``make signoff``.
+This is the run from which the README's table of targets comes. It built both levels with the new clock tree from a clean clone with an empty build folder, ran the sign-off command at both levels with ``--record``, then the IR sum and the project's own scripts on the routed results.
 
-Partition (p24 r3)
-------------------
+How it ran
+----------
 
-The partition's stages, from the times at which each wrote its result (``flow/scripts/stage_times.py``)::
+``make -j 2 -k signoff`` started at 21:03:05 UTC in a clean clone of commit 6c8616f, with an empty build folder. That commit gave both sign-off runs ``--release`` beside ``--record``. The partition built to its views in 1 h 17 min, and its sign-off run then stopped at once::
 
-    synthesis        0:00:54      eco round 1      0:25:14
-    floorplan        0:01:05      eco round 2      0:24:15
-    placement        0:03:27      eco round 3      0:11:36
-    clock tree       0:00:54      eco GDS          0:01:19
-    global route     0:10:03      views            0:01:10
-    detailed route   0:15:28      sign-off         0:30:27 (4 jobs)
-    final report     0:00:43
-    GDS              0:01:21      total            2:07:55
+    signoff run signoff/join_partition.toml -j 4 --release --record --out build/signoff/join_partition
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The routed DEF before the rounds and after each of them is identical to that of the scratch builds that the rounds were checked on (p24, r1C, r2C and r3D in ``clock_tree.rst``), so the flow repeats exactly at a fixed thread count. The sign-off command passed every check that applies::
+The top's run would have stopped the same way, so the make was stopped at 22:39 in the top's global route, and the clone was moved to commit eede22c, which takes ``--release`` out of ``make signoff`` again and adds ``make release`` for a run of its own. The two commits differ in the Makefile's sign-off recipes only. ``make -j 2 -k signoff`` then started again at 22:39:46 in the same clone and build folder. Each stage is redone when the content of its inputs changes, so it kept the partition and the top's stages up to the clock tree, ran the top's route again from the start, and ran everything after it.
 
-    PASS  slack        36 of 36 items passed, 130 s
-    PASS  drc          3 of 3 items passed, 1716 s
-    PASS  gatesim      20 of 20 items passed, 1726 s
-    PASS  mutants      2 of 2 items passed, 1896 s
+So every database of this run was built by ``make signoff`` from an empty folder, by the same flow files, in two invocations, and the second invocation reached the verdicts. The partition's LEF and Liberty views are byte for byte those of p24 r3 (``closure_e16.rst``), from which the top e16 was built, and its GDS matches p24 r3's record by record apart from the date stamps of the library and its structures, and its sign-off figures equal p24 r3's, so ``runs/signoff.csv`` kept its partition rows unchanged.
+
+Partition
+---------
+
+Stage times of the partition from the first invocation, from the times at which each stage wrote its result (``flow/scripts/stage_times.py``)::
+
+    synthesis        0:00:37      eco round 1      0:19:32
+    floorplan        0:00:45      eco round 2      0:22:37
+    placement        0:03:18      eco round 3      0:10:17
+    clock tree       0:00:42      eco GDS          0:01:06
+    global route     0:05:22      views            0:00:52
+    detailed route   0:10:55
+    final report     0:00:22
+    GDS              0:01:06      total to views   1:17:31
+
+Its sign-off run in the second invocation (4 jobs, beside the top's route) took 28 min 6 s and gave SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed, 688 s
+    PASS  clocks       10 of 10 items passed, 1310 s
+    PASS  ir           2 of 2 items passed, 1351 s
+    PASS  gatesim      20 of 20 items passed, 1518 s
+    PASS  drc          3 of 3 items passed, 1540 s
+    PASS  mutants      2 of 2 items passed, 1686 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check had nothing to compare in that clone. Its figures: setup +2.1 ps at SS, hold +9.3 ps at FF, clock slew 43.5 ps at TT, port skew 25.4 ps, IR drop 0.68% at 31.8 mW, 25,783 placed cells, 53.8% utilisation, no DRC marker, mutants 90% and 80% (control), line and branch coverage 99.4% and 99.2%. Its 17 recorded figures are now in ``runs/signoff.csv``.
+The lock check had nothing to compare in the clone, which has no locked copy beside it. The figures: setup +2.1 ps at SS, hold +9.3 ps at FF, clock slew 43.5 ps at TT, port skew 25.4 ps, IR drop 0.68% (4.74 mV) at 31.8 mW, 25,783 placed cells, 53.8% utilisation, no DRC marker, mutants 90% and 80% (control), line and branch coverage 99.4% and 99.2%.
 
-.. image:: join_partition_routed_p24.png
+Top
+---
 
-Top (e16)
----------
+The top's stages, the synthesis to the clock tree from the first invocation, the rest from the second::
 
-e16 is the top of commit 1b40da1 on p24 r3's views, built with 11 threads. Its base stages ran beside the partition's build::
+    synthesis        0:00:46      global route     0:14:06 (from 22:39:46)
+    floorplan        0:00:58      detailed route   0:58:28
+    placement        0:04:51      final report     0:05:36
+    clock tree       0:03:16      GDS              0:00:15
+                                  closure round    1:09:16 (with its final report)
+                                  swap and GDS     0:11:29
+                                  sign-off         0:46:37 (8 jobs)
 
-    synthesis to clock tree   0:14:27      detailed route      1:20:48
-    global route              0:22:16      final report, GDS   0:06:58
-    closure round 1           1:22:01 (with its final report)
+The closure round (``flow/engine/eco.mk``, 11 threads) buffered ``scan_out[4]`` (558.7 ps of slew), moved the 7 registers that lay more than 40 um from their leaf buffer to nearer leaves of the same root, changed 1,115 cells in all, and routed every signal net again, clean in its 10th iteration (24,646 markers at the start, then 3,624, and 0 at the end). The swap changed no driver (``slew swap: 0 drivers swapped``). The top's DEF and netlist after the swap are byte for byte those of e16 r1b (``closure_e16.rst``), and its GDS matches e16 r1b's record by record apart from the date stamps, so the run is named e16 r1b below.
 
-Before the round, the flow's own timing on the extraction read -2.8 ps of setup, -3.2 ps of hold at the ingress's ``head_data`` registers, and 564.5 ps of slew at ``scan_out[4]``. Round 1 (``flow/engine/eco.mk``) buffered ``scan_out[4]``, repaired one slew violation, 13 setup endpoints and 69 hold endpoints (6 hold buffers), and then routed every signal net again, with the clock wires kept. Its router went from 24,535 markers to 3,420, 2,520, 87, 14, 9, 9, 10 and none in its 8th iteration. The flow's timing on its extraction then read +2.6 ps of setup and +2.5 ps of hold.
+The sign-off command passed every check that applies::
 
-Round 2, as committed at 1b40da1, keeps every wire and repairs by cell swaps and hold buffers. It changed 30 cells and took the wires off 1,077 neighbouring nets, and its router stopped three times, each time in the first pass on a different scan flop's SE pin without access point::
+    PASS  slack        54 of 54 items passed, 547 s
+    PASS  electrical   19 of 19 items passed, 546 s
+    PASS  clocks       21 of 21 items passed, 985 s
+    PASS  gatesim      20 of 20 items passed, 1022 s
+    PASS  routing      6 of 6 items passed, 1365 s
+    PASS  ir           3 of 3 items passed, 1463 s
+    PASS  mutants      2 of 2 items passed, 1984 s
+    PASS  drc          3 of 3 items passed, 2796 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS join_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-    eco: route attempt 1 stopped at u_egress/u_buffer_south.second_data\[85\]$_DFF_P_/SE, ...
-    eco: route attempt 2 stopped at g_station\[1\].u_station/g_side\[1\].u_result_buffer/g_entry\[3\].stored_data\[37\]$_DFF_P_/SE, ...
-    eco: route attempt 3 stopped at g_station\[3\].u_station/g_side\[1\].u_result_buffer/g_entry\[0\].stored_data\[102\]$_DFF_P_/SE, ...
+=========================================  ==========  ===================================================
+Figure                                     Limit       e16 r1b with p24 r3
+=========================================  ==========  ===================================================
+Setup at SS                                0           +0.8 ps (``s_axis_tdata[483]`` to its skid register)
+Hold, worst mode and corner                0           +1.4 ps (shift at FF); +2.0 ps in func at FF
+Clock slew at TT                           60 ps       41.8 ps (0 of 13,083 pins over)
+Port skew, worst                           50 ps       36.8 ps; ``clk`` ports 17.6 ps at SS
+Signal slew at SS                          320 ps      306.8 ps
+Mean ``clk`` arrival, spine registers      none        510.6 ps at SS, 411.9 ps at TT, 360.1 ps at FF
+IR drop at the workload (top's share)      1.6%        1.20% ``VDD``, 1.54% ``VDD_JN``, 1.13% ``VSS``
+Power at the workload                      none        284.8 mW: 30.3 mW on ``VDD``, 254.6 mW on ``VDD_JN``
+Spine cells placed                         none        48,070 (8,569.6 um2)
+DRC markers, router markers                none        0, 0
+Mutants (all, control)                     85%, 70%    93.3%, 90%
+Line and branch coverage                   90%         99.8%, 99.7%
+=========================================  ==========  ===================================================
 
-It was stopped in its fourth and last attempt. A round of the same kind straight on e16 as routed (4 threads, with the port buffer) changed 71 cells, took the wires off 1,596 neighbouring nets and stopped the same way twice, and was stopped in its third attempt. The retry routes only the stopped cell's nets afresh, and each attempt finds another flop. Since round 1 alone met setup and hold in the sign-off's slack check (+3.4 ps and +0.6 ps, all 54 items), round 2 is no longer in the flow (commit 3d7cc39), and the slew swap follows round 1. The swap found no driver over 310 ps.
+The power per rail is the total power that the sign-off's IR solver spread over each net (``ir/VDD.log`` and ``ir/VDD_JN.log``): 43 mA from ``VDD`` and 364 mA from ``VDD_JN`` at 0.70 V on the workload, and 54 mA and 455 mA at the specification's 1.25 times that.
 
-Sign-off of e16
----------------
+Own scripts
+-----------
 
-.. image:: join_engine_routed_e16.png
-
-The sign-off command ran on e16 after round 1 and the swap, with p24 r3's views (``--out`` in the scratch clone, 4 jobs, no ``--record``)::
-
-    PASS  slack        54 of 54 items passed, 1128 s
-    FAIL  clocks       18 of 21 items passed, 1902 s
-          fail slew/func/TT: 62.33 ps (at most 60), g_station[3].u_station/lane_out_data[101]$_DFF_P_/CLK; 1 of 13083 pins over
-          (the same in off and shift)
-    PASS  routing      6 of 6 items passed, 2185 s
-    PASS  gatesim      20 of 20 items passed, 2186 s
-    PASS  mutants      2 of 2 items passed, 3596 s      (28 of 30, 18 of 20)
-    PASS  drc          3 of 3 items passed, 5426 s
-    FAIL  levels       fail join_partition: no run of its own has judged this GDS
-    ERROR record       error run: runs/signoff.csv has no row for scratch_e16_r1_swap
-    SIGNOFF FAIL scratch_e16_r1_swap (not signed off): 26 passed; failed: clocks, levels, record
-
-The ``levels`` and ``record`` items fail because of the scratch clone: it held no sign-off of the partition for the GDS that its views carry (a copy of the same layout with another date in its header), and the configuration ran under its own name, which has no row in ``runs/signoff.csv``. Routing, LVS, equivalence, crossings, electrical (signal slew at most 309.5 ps at SS), coverage (99.8% and 99.7%) and the benches pass.
-
-The power and IR checks of that run found no sign-off of the partition in the scratch clone, so they counted the partitions at 0 W (VDD_JN 0.00%). They were run again with the partition's own run and views from ``make signoff`` (``--only power,ir``): 284.9 mW at the workload, 31.8 mW a partition, and drops of 1.20% on VDD, 1.54% on VDD_JN and 1.13% on VSS, against the top's share of 1.6%.
-
-Setup is +3.4 ps at SS (``m_axis_tready`` to the north output buffer's clock gate enable) and hold +0.6 ps (shift at FF), +2.9 ps in the functional mode. The one clock pin over its slew limit belongs to a register 59 um from the buffer of its 20-register leaf (``clknet_leaf_25_clock_flops_2_net``, a ``BUFx24`` at the leaf's west end). The tree's clusters are limited to 30 um across (``flow/engine/cts.mk``), and 7 registers of e16 as routed lie more than 40 um from their leaf buffer. Round 1 now moves such a register, after its repairs, to the nearest leaf of the same root (``ECO_LEAF_REACH``), and repairs hold once more (commits 63e1d0d and e572afe). On e16 that moves the 7 registers to leaves 6.6 to 18.8 um away, and the second hold repair inserts 3 buffers. A first try moved them before the repairs, and the port buffering then stopped with EST-0104 (inconsistent parasitics state). A second try moved them after the repairs alone, and on estimates two shift paths beside the moved registers read -0.9 and +1.0 ps of hold. Its result is below (e16 r1b).
-
-Round 1 with the far-register move (e16 r1b)
---------------------------------------------
-
-Round 1 of the present commit (script and settings identical to those of ``flow/engine/eco.mk``, 11 threads) ran on e16 as routed. It moved the 7 registers, inserted 3 more hold buffers, changed 1,115 cells in all, and routed clean in 10 iterations (24,646, 3,624, 2,483, 152, 15, 7, 7, 1, 1, 0). The swap found no driver over 310 ps. The sign-off command's slack, clocks, electrical and routing checks then passed (``--only``, 8 jobs)::
-
-    PASS  electrical   19 of 19 items passed, 155 s
-    PASS  slack        54 of 54 items passed, 156 s
-    PASS  clocks       21 of 21 items passed, 498 s
-    PASS  routing      6 of 6 items passed, 554 s
-    figures: ... setup_slack_ns=0.000805 hold_slack_ns=0.001409
-
-=========================  ==========  ==================  ==================
-Figure                     Limit       e16 r1              e16 r1b
-=========================  ==========  ==================  ==================
-Setup at SS                0           +3.4 ps             +0.8 ps
-Hold, worst                0           +0.6 ps             +1.4 ps
-Clock slew at TT           60 ps       62.33 ps (1 pin)    41.8 ps
-Port skew                  50 ps       37.3 ps             36.8 ps
-Signal slew at SS          320 ps      309.5 ps            306.8 ps
-Insertion (check-clock)    600 ps      575.5 ps            574.5 ps
-Skew (check-clock)         100 ps      93.4 ps             93.3 ps
-=========================  ==========  ==================  ==================
-
-Setup lost 2.6 ps, since the moved registers' paths were not repaired for setup after the move. Flat timing with p24 r3 passes in every mode (setup +0.8 ps in off at SS, hold +2.0 ps at FF). A second run with the partition's own sign-off and views (``--only lvs,power,ir,equiv``) passed all four checks, with the same drops as e16 (1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.9 mW). DRC, the benches and the own simulations were not run on e16 r1b. Since the partition and the top's base stages repeat exactly, ``make signoff`` at the present commit should rebuild e16 r1b.
-
-The project's own scripts ran on e16 with p24 r3 in every instance:
+The IR sum ran after the top's sign-off, and the own scripts beside it, all in the same ``make signoff``. Every one passed:
 
 ==========================  ====================  =====================================================
-Script                      Limit                 e16 with p24 r3
+Script                      Limit                 Release build (p24 r3, e16 r1b)
 ==========================  ====================  =====================================================
-``make check-clock``        600 ps, skew 100 ps   575.5 ps of insertion, 93.4 ps of skew over 57,466 sinks
-``make flat-timing``        0                     setup +2.3 ps (func, SS), hold +2.9 ps (FF), every mode
-``make check-ir-sum``       2.4% at a partition   1.77% to 2.21% (top's drop at a partition plus its own 0.68%)
-``make check-slvt``         35%                   17.6% partition, 18.9% spine, 17.9% in all
-``make check-utilisation``  52%, channels 12 um   53.8% routed partition, channels 11.976 to 12.000 um
-scan shift                  every chain           16 top chains (231,228 bits), 2 partition chains (22,372 bits)
-power-off simulation        no unknown            0 spine flops unknown over 906 cycles, 3 batches matched
+``check-ir-sum``            2.4% at a partition   1.77% to 2.21% (top's ``VDD_JN`` drop at a partition plus the partition's own 0.68%)
+``check-clock``             600 ps, skew 100 ps   574.5 ps of insertion, 93.3 ps of skew over 57,466 ``clk`` sinks at SS
+``flat-timing``             0                     setup +0.8 ps (off, SS) and +2.3 ps (func, SS), hold +2.0 ps (FF), every mode
+``check-slvt``              35%                   17.6% partition, 18.9% spine, 17.9% in all
+``check-utilisation``       52%, channels 12 um   53.8% routed partition, channels 11.976 to 12.000 um
+scan shift                  every chain           16 top chains, 18,054 cycles, 231,228 bits; 2 partition chains, 22,372 bits
 four-state simulation       no unknown            1,419 cycles, 0 errors
+power-off simulation        no unknown, matched   0 of 13,083 spine flops unknown over 906 cycles, 3 batches matched after power-up
 ==========================  ====================  =====================================================
-
-The scan shift simulation first failed to build on these netlists, since its cell models had no ``ICGx4`` and ``ICGx5`` (the top's partition gates and the partition's gate copies). ``tests/scan/clock_gate_cell.sv`` now models them (commit 92efd0e), and ``make signoff`` at 1b40da1 would have failed there too.
 
 The clock arrivals at SS, from ``make check-clock``::
 
     group                    pins   min (ps)   max (ps)  late (ps)
-    spine registers         12914      443.4      529.8      567.8
-    memory clock pins          64      489.8      528.3      564.5
-    partition registers     44488      473.7      536.8      575.5
+    spine registers         12914      442.6      528.3      566.1
+    memory clock pins          64      489.6      527.4      563.6
+    partition registers     44488      473.5      535.9      574.5
 
-The spine is smaller with the new tree, since it no longer waits for late partition registers:
-
-============================  ===========  ===========
-Spine                         e12          e16
-============================  ===========  ===========
-Placed cells                  52,638       48,067
-Hold buffers (``HB*``)        5,462        2,493
-Clock delay buffers           1,325        599
-============================  ===========  ===========
+``make clock-report`` (commit 250fb20, on this run's databases) gives ``clk`` 420.3 ps of insertion and 75.5 ps of skew at FF, ``pclk`` 664.7 ps at SS and 421.6 ps at FF, and ``scan_clk`` in shift 597.0 ps at SS and 433.0 ps at FF. The specification limits ``clk`` only.
 
 Worst endpoints by class
 ------------------------
 
 The five worst endpoints of each class in the functional mode, from the sign-off's timing tables (``flow/scripts/worst_endpoints.py``), setup at SS and hold at FF.
 
-Partition, p24 r3 (make signoff at 1b40da1), setup::
+Partition, setup::
 
     register to register (8689 endpoints)
            +2.1  u_walker/read_address[0]$_DFFE_PP_/QN -> u_walker/compare_key[24]$_DFFE_PN_/D
@@ -204,49 +188,70 @@ Partition, hold::
           +47.0  u_results/result_data[36]$_SDFF_PN0_/QN -> result_data[36]
           +47.8  u_results/result_data[31]$_SDFF_PN0_/QN -> result_data[31]
 
-Top, e16, setup::
+Top, setup::
 
     port to register (1155 endpoints)
-           +3.4  m_axis_tready -> u_egress/u_buffer_north.u_second_gate.u_cell/ENA
-           +9.3  s_axis_tdata[74] -> u_ingress/skid_data[74]$_DFF_P_/D
-          +10.1  m_axis_tready -> u_egress/u_buffer_north.u_head_gate.u_cell/ENA
-          +12.8  s_axis_tdata[361] -> u_ingress/skid_data[361]$_DFF_P_/D
-          +13.8  s_axis_tdata[79] -> u_ingress/skid_data[79]$_DFF_P_/D
+           +0.8  s_axis_tdata[483] -> u_ingress/skid_data[483]$_DFF_P_/D
+           +6.3  m_axis_tready -> u_egress/u_buffer_north.u_second_gate.u_cell/ENA
+           +7.5  s_axis_tdata[74] -> u_ingress/skid_data[74]$_DFF_P_/D
+          +10.1  s_axis_tdata[81] -> u_ingress/skid_data[81]$_DFF_P_/D
+          +11.0  m_axis_tready -> u_egress/u_buffer_north.u_head_gate.u_cell/ENA
     register to register (29902 endpoints)
-          +50.1  u_partition_7/scan_out[1] -> g_station[2].u_station/u_merge_north.u_buffer/second_data[40]$_DFF_P_/SI
-          +65.6  u_control/u_power_sequencer.clock_enable$_SDFF_PN0_/QN -> g_station[3].u_station/g_side[1].u_clock_gate.u_cell/ENA
-          +66.2  u_partition_3/scan_out[1] -> g_station[2].u_station/g_side[0].u_result_buffer/g_entry[3].stored_data[35]$_DFF_P_/SI
-          +67.6  u_control/u_power_sequencer.clock_enable$_SDFF_PN0_/QN -> g_station[3].u_station/g_side[0].u_clock_gate.u_cell/ENA
-          +98.9  u_partition_7/scan_out[0] -> g_station[3].u_station/lane_out_hash[66]$_DFF_P_/SI
+          +51.1  u_partition_7/scan_out[1] -> g_station[2].u_station/u_merge_north.u_buffer/second_data[40]$_DFF_P_/SI
+          +67.1  u_partition_3/scan_out[1] -> g_station[2].u_station/g_side[0].u_result_buffer/g_entry[3].stored_data[35]$_DFF_P_/SI
+          +74.7  u_control/u_power_sequencer.clock_enable$_SDFF_PN0_/QN -> g_station[3].u_station/g_side[1].u_clock_gate.u_cell/ENA
+          +76.7  u_control/u_power_sequencer.clock_enable$_SDFF_PN0_/QN -> g_station[3].u_station/g_side[0].u_clock_gate.u_cell/ENA
+         +104.6  u_partition_7/scan_out[0] -> g_station[3].u_station/lane_out_hash[66]$_DFF_P_/SI
     register to port (342 endpoints)
-         +198.5  u_egress/m_axis_tdata[252]$_SDFF_PN0_/QN -> m_axis_tdata[252]
-         +199.9  u_egress/m_axis_tdata[253]$_SDFF_PN0_/QN -> m_axis_tdata[253]
-         +200.0  u_egress/m_axis_tvalid$_SDFFE_PN0P_/QN -> m_axis_tvalid
-         +201.4  u_egress/m_axis_tdata[251]$_SDFF_PN0_/QN -> m_axis_tdata[251]
-         +215.0  u_egress/m_axis_tdata[124]$_SDFF_PN0_/QN -> m_axis_tdata[124]
+         +199.2  u_egress/m_axis_tdata[252]$_SDFF_PN0_/QN -> m_axis_tdata[252]
+         +200.7  u_egress/m_axis_tdata[251]$_SDFF_PN0_/QN -> m_axis_tdata[251]
+         +200.9  u_egress/m_axis_tdata[253]$_SDFF_PN0_/QN -> m_axis_tdata[253]
+         +211.9  u_egress/m_axis_tvalid$_SDFFE_PN0P_/QN -> m_axis_tvalid
+         +216.2  u_egress/m_axis_tdata[124]$_SDFF_PN0_/QN -> m_axis_tdata[124]
 
 Top, hold::
 
-    register to register (30080 endpoints)
-           +2.9  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[3].stored_data[103]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[106]$_DFF_P_/D
-           +3.0  u_control/u_status_crossing.held[63]$_SDFFE_PN0P_/QN -> u_ingress/skid_data[420]$_DFF_P_/SI
-           +3.0  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[120]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[123]$_DFF_P_/D
-           +3.3  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[57]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[57]$_DFF_P_/D
-           +3.9  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[3]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[3]$_DFF_P_/D
-    port to register (840 endpoints)
-           +3.1  s_axis_tdata[46] -> u_ingress/head_data[46]$_DFF_P_/D
-           +3.8  s_axis_tdata[199] -> u_ingress/head_data[199]$_DFF_P_/D
-           +3.9  s_axis_tdata[29] -> u_ingress/head_data[29]$_DFF_P_/D
-           +4.0  s_axis_tdata[315] -> u_ingress/head_data[315]$_DFF_P_/D
-           +4.2  s_axis_tdata[27] -> u_ingress/head_data[27]$_DFF_P_/D
+    register to register (30092 endpoints)
+           +2.0  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[3].stored_data[103]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[106]$_DFF_P_/D
+           +2.8  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[57]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[57]$_DFF_P_/D
+           +3.6  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[120]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[123]$_DFF_P_/D
+           +3.6  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[3]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[3]$_DFF_P_/D
+           +4.0  g_station[3].u_station/g_side[0].u_result_buffer/g_entry[0].stored_data[96]$_DFF_P_/QN -> g_station[3].u_station/u_merge_south.u_buffer/second_data[99]$_DFF_P_/D
+    port to register (828 endpoints)
+           +4.3  s_axis_tdata[46] -> u_ingress/head_data[46]$_DFF_P_/D
+           +5.1  s_axis_tdata[27] -> u_ingress/head_data[27]$_DFF_P_/D
+           +5.7  s_axis_tdata[315] -> u_ingress/head_data[315]$_DFF_P_/D
+           +6.1  s_axis_tdata[230] -> u_ingress/skid_data[230]$_DFF_P_/D
+           +6.4  s_axis_tdata[62] -> u_ingress/head_data[62]$_DFF_P_/D
     register to port (341 endpoints)
-          +46.2  u_control/u_register_file.apb_prdata[18]$_SDFF_PN0_/QN -> apb_prdata[18]
-          +46.2  u_control/u_register_file.apb_prdata[14]$_SDFF_PN0_/QN -> apb_prdata[14]
-          +46.2  u_control/u_register_file.apb_prdata[15]$_SDFF_PN0_/QN -> apb_prdata[15]
-          +46.2  u_control/u_register_file.apb_prdata[20]$_SDFF_PN0_/QN -> apb_prdata[20]
-          +46.4  u_control/u_register_file.apb_prdata[9]$_SDFF_PN0_/QN -> apb_prdata[9]
+          +46.0  u_control/u_register_file.apb_prdata[14]$_SDFF_PN0_/QN -> apb_prdata[14]
+          +46.2  u_control/u_register_file.apb_prdata[9]$_SDFF_PN0_/QN -> apb_prdata[9]
+          +46.3  u_control/u_register_file.apb_prdata[13]$_SDFF_PN0_/QN -> apb_prdata[13]
+          +46.4  u_control/u_register_file.apb_prdata[20]$_SDFF_PN0_/QN -> apb_prdata[20]
+          +46.4  u_control/u_register_file.apb_prdata[11]$_SDFF_PN0_/QN -> apb_prdata[11]
 
-Not yet checked
----------------
+Surviving mutants
+-----------------
 
-``make signoff`` has not run since 1b40da1. From the stage times above, a run at the present commit takes about 1 h 38 min for the partition to its views, 2 h for the top to its first GDS, 1 h 22 min for the closure round and 6 min for the swap and GDS, and then the top's sign-off (1 h 30 min at 4 jobs for e16, most of it DRC), about 6 h 40 min in all.
+The mutant checks passed their bars (85% of all, 70% of control), but these mutants of the runs' samples survived, and no better test has been written for them yet::
+
+    partition, all (3 of 30):
+      partition_control.sv:33    '!clear_active' stuck at 1 in the logic of u_control.table_ready
+      partition_walker.sv:194    held_resume stuck at 0 in the logic of u_walker.held_wants
+      partition_directory.sv:215 bit 0 of the write-mask constant inverted (g_directory[0])
+    partition, control (4 of 20 not caught; the command proved 1 other equivalent):
+      partition_ingress.sv:146   'count != 5'd0' stuck at 0 in the logic of u_ingress.busy
+      partition_control.sv:71    clear_finish inverted in the logic of status_bist_done
+      partition_directory.sv:73  bist_read stuck at 1 in the logic of directory_read_enable
+      partition_control.sv:56    status_bist_fail stuck at 0
+    top, all (2 of 30, 1 more set aside by the command's rule):
+      partition_bist_check.sv:24 the BIST start held at 0 as the condition of 'fail <= 0' (u_partition_7)
+      station.sv:212             bit 1 of the station's status_bist_fail reset value stuck at 0
+    top, control (2 of 20):
+      partition_walker.sv:195    held_entry_marker stuck at 1 in the logic of held_marker_issue
+      partition_walker.sv:263    held_read_offset[1] inverted
+
+Time
+----
+
+From the clean clone to the last verdict took 5 h 2 min 32 s: 1 h 36 min 41 s in the first invocation, stopped in the top's global route, and 3 h 25 min 51 s in the second, which redid the 9 minutes of global route that the stop had cut off. The estimate of 6 h 40 min came from stage times measured beside other runs.

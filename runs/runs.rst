@@ -545,7 +545,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (global route)
      - 0
      - 25,783 / 53.8%; SIGNOFF PASS, 27 checks; DEF identical to the scratch p24 r3
-     - ``make_signoff.rst``
+     - ``closure_e16.rst``
    * - e16
      - ``join_engine``, 1b40da1's top on p24 r3's views, 11 threads
      - routed, flow's timing on extraction
@@ -555,7 +555,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - not read
      - 0
      - 48,067 spine cells before the round
-     - ``make_signoff.rst``
+     - ``closure_e16.rst``
    * - e16 r1
      - ``join_engine``, closure round 1 (every signal net routed again), then the SLVT swap (no driver swapped)
      - sign-off
@@ -565,7 +565,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (global route)
      - 0 (routed clean in 8 iterations)
      - clock slew at TT 62.33 ps on 1 pin (limit 60); insertion 575.5 ps, skew 93.4 ps
-     - ``make_signoff.rst``
+     - ``closure_e16.rst``
    * - e16 r2
      - ``join_engine``, round 2 keeping every wire, on e16 r1
      - ECO round, stopped
@@ -575,7 +575,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - not read
      - stopped three times on a scan flop's SE pin without access point
      - 30 cells changed, 1,077 neighbouring nets
-     - ``make_signoff.rst``
+     - ``closure_e16.rst``
    * - e16 last
      - ``join_engine``, a round keeping every wire straight on e16, 4 threads
      - ECO round, stopped
@@ -585,7 +585,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - not read
      - stopped twice on a scan flop's SE pin without access point
      - 71 cells changed, 1,596 neighbouring nets
-     - ``make_signoff.rst``
+     - ``closure_e16.rst``
    * - e16 r1b
      - ``join_engine``, round 1 with the far-register move (present commit), then the swap
      - sign-off (slack, clocks, electrical, routing)
@@ -595,4 +595,24 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (global route)
      - 0 (routed clean in 10 iterations)
      - clock slew at TT 41.8 ps; insertion 574.5 ps, skew 93.3 ps; LVS, equivalence and IR pass, DRC not run
+     - ``closure_e16.rst``
+   * - p24 r3, release 1.0
+     - ``join_partition``, rebuilt by ``make signoff`` at eede22c from a clean clone (views byte-identical to p24 r3's)
+     - sign-off, recorded
+     - +2.1
+     - 0
+     - +9.3 (FF)
+     - 0 (global route)
+     - 0
+     - 25,783 / 53.8%; SIGNOFF PASS, 27 checks
+     - ``make_signoff.rst``
+   * - e16 r1b, release 1.0
+     - ``join_engine``, rebuilt by ``make signoff`` at eede22c with p24 r3 (DEF and netlist byte-identical to e16 r1b's)
+     - sign-off, recorded
+     - +0.8
+     - 0
+     - +1.4 (shift, FF)
+     - 0 (global route)
+     - 0 (routed clean in 10 iterations)
+     - 48,070 spine cells; SIGNOFF PASS, 28 checks; insertion 574.5 ps, skew 93.3 ps
      - ``make_signoff.rst``
