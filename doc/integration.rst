@@ -426,7 +426,7 @@ What is open
      - Standing
      - Record
    * - Release 1.0 sign-off
-     - SIGNOFF PASS at both levels from ``make signoff``; the release bars (``make release``) passed at the partition, and the top's release run had not finished when this note was written
+     - SIGNOFF PASS at both levels from ``make signoff``, and again with the release bars (``make release``); nothing is open
      - ``runs/make_signoff.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)

@@ -251,6 +251,21 @@ The mutant checks passed their bars (85% of all, 70% of control), but these muta
       partition_walker.sv:195    held_entry_marker stuck at 1 in the logic of held_marker_issue
       partition_walker.sv:263    held_read_offset[1] inverted
 
+Release bars
+------------
+
+``make release`` ran in the same clone after the recorded runs, each level in a folder of its own, with the release bars: no item may be open, and every recorded figure must lie within 2% of ``runs/signoff.csv``, which the recorded runs had just written. The partition's run (4 jobs, 23:09 to 23:37, beside the top's detailed route) and the top's (8 jobs, 02:13 to 03:01) both passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS join_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 2886 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS join_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check had nothing to compare in the clone, which has no locked copy beside it; CI runs it on the project's own checkout.
+
 Time
 ----
 

@@ -6,16 +6,16 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ## Release 1.0
 
-**Status: signed off.** Both levels pass the sign-off command with SIGNOFF PASS in one `make signoff` from a clean checkout, every limit in the table below is met, and nothing is pending. The cell counts, which are estimates, stand above the corrected plan's. The release run with the release bars has passed at the partition; at the top it had not finished at this commit.
+**Status: signed off.** Both levels pass the sign-off command with SIGNOFF PASS in one `make signoff` from a clean checkout, every limit in the table below is met, and nothing is pending. The cell counts, which are estimates, stand above the corrected plan's. `make release`, which applies the release bars (no open item, every figure within 2% of `runs/signoff.csv`), gave SIGNOFF PASS at both levels.
 
 Release 1.0 is the build of commit eede22c; the commits after it add the own clock report (`make clock-report`, which judges nothing) and change documents and records only. Its figures come from one run of `make -j 2 -k signoff` at commit eede22c (`runs/make_signoff.rst`), which built both levels from a clean clone with an empty build folder and ran the sign-off command at both levels with `--record`, the IR sum and the project's own scripts. That run reached its verdicts in a second invocation in the same build folder: the first one, at 6c8616f, gave the sign-off runs `--release` beside `--record`, which the command refuses, and it was stopped in the top's global route. The two commits differ in the Makefile's sign-off recipes only, and every database was built by `make signoff`.
 
 - `join_partition` (p24 r3): SIGNOFF PASS, 27 checks passed; not applicable: lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels, faults, record (written, not compared).
 - `join_engine` (e16 r1b, with p24 r3 in every instance): SIGNOFF PASS, 28 checks passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (written, not compared). Then `make check-ir-sum` passed.
-- `make release` (the release bars, each level in a run of its own after the recorded runs, in the same clone): the partition gave SIGNOFF PASS with 28 checks, `record` among them (every figure within 2% of `runs/signoff.csv`); the top's run had not finished at this commit.
+- `make release` (the release bars, each level in a run of its own after the recorded runs, in the same clone): SIGNOFF PASS at both levels: the partition with 28 checks and the top with 29, `record` among them at both (19 and 20 figures within 2% of `runs/signoff.csv`); lock, frozen, antenna, rebuilt and faults not applicable, and levels too in the partition.
 - Own scripts on the final databases, in the same `make signoff`: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
 
-The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit 6c8616f in 10 min 55 s; the later commits change the Makefile's sign-off recipes, add the own clock report, and change documents and records.
+The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s; the later commit changes only documents and records.
 
 ## Targets
 
@@ -72,7 +72,6 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
-- The top's release run (`make release`) had not finished at this commit.
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +0.8 ps at the top (stream input `s_axis_tdata[483]`) and hold +1.4 ps (shift at FF). The closure round does not repair setup again after it moves the far registers.
