@@ -90,7 +90,8 @@
       "+test=fault",
       "+test=commands",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=bist_fault +directory_fault_until_ns=6000 +store_fault_from_ns=6000 +store_fault_until_ns=10000"
     ]
   },
   "spec": "doc/specification.rst",

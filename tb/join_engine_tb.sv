@@ -1661,7 +1661,7 @@ module join_engine_tb;
     end
   endtask
 
-  task automatic run_bist(input string what, output realtime bist_time);
+  task automatic run_bist(input string what, output realtime bist_time, input logic [7:0] failing = 8'h00);
     logic [31:0] status;
     realtime start;
     bit seen_running;
@@ -1684,8 +1684,8 @@ module join_engine_tb;
     end
     bist_time = $realtime - start;
     note($sformatf("%s: done within %0.0f ns, STATUS %h", what, bist_time, status));
-    if ((status & (BIST_FAIL | BIST_FAIL_PART)) != 0) begin
-      fail($sformatf("%s: BIST reports a failure, STATUS %h", what, status));
+    if ((status & (BIST_FAIL | BIST_FAIL_PART)) != {8'd0, failing, 10'd0, failing != 0, 5'd0}) begin
+      fail($sformatf("%s: STATUS %h, expected BIST_FAIL_PART %h", what, status, failing));
     end
     if (bist_time > 6_000) begin
       fail($sformatf("%s: BIST took %0.0f ns, over 5 us", what, bist_time));
@@ -1782,6 +1782,53 @@ module join_engine_tb;
     end
     run_case("small");
     check_counters("commands");
+  endtask
+
+  // BIST against the memory models' stuck read bit: every directory macro fails in the first window and every
+  // store macro in the second, and nothing after them. Each BIST must name every partition, the result must
+  // outlast a clear, and the BIST after the faults must start from a clean result.
+  task automatic run_bist_fault();
+    int directory_until_ns;
+    int store_from_ns;
+    int store_until_ns;
+    realtime bist_time;
+    directory_until_ns = 0;
+    store_from_ns = 0;
+    store_until_ns = 0;
+    void'($value$plusargs("directory_fault_until_ns=%d", directory_until_ns));
+    void'($value$plusargs("store_fault_from_ns=%d", store_from_ns));
+    void'($value$plusargs("store_fault_until_ns=%d", store_until_ns));
+    if (directory_until_ns <= 0 || store_from_ns < directory_until_ns || store_until_ns <= store_from_ns) begin
+      fail("bist_fault: the fault windows are missing or out of order");
+      return;
+    end
+    power_up("bist_fault");
+
+    // directory faults
+    run_bist("BIST with directory faults", bist_time, 8'hFF);
+    clear_table("clear after a failed BIST");
+    expect_status(BIST_DONE | BIST_FAIL | BIST_FAIL_PART, BIST_DONE | BIST_FAIL | BIST_FAIL_PART,
+                  "clear after a failed BIST");
+    if ($realtime >= directory_until_ns) begin
+      fail("bist_fault: the first BIST and clear ended after the directory fault window");
+    end
+
+    // store faults
+    if ($realtime < store_from_ns) begin
+      #(store_from_ns - $realtime);
+    end
+    run_bist("BIST with store faults", bist_time, 8'hFF);
+    if ($realtime >= store_until_ns) begin
+      fail("bist_fault: the second BIST ended after the store fault window");
+    end
+
+    // no faults, then a join on the cleared table
+    if ($realtime < store_until_ns) begin
+      #(store_until_ns - $realtime);
+    end
+    run_bist("BIST after the faults", bist_time);
+    run_case("small");
+    check_counters("bist_fault");
   endtask
 
   // Reset points after a command's APB write: clk cycles first, then pclk cycles, then long after
@@ -2121,6 +2168,7 @@ module join_engine_tb;
       "commands": run_commands();
       "resets": run_resets();
       "registers": run_registers();
+      "bist_fault": run_bist_fault();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (200) @(negedge clk);

@@ -14,6 +14,16 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // Fault for the BIST test: read bit 0 stuck at 0 from +directory_fault_from_ns
+  // to +directory_fault_until_ns. Without the plusargs the model has no fault.
+  int fault_from_ns = 0;
+  int fault_until_ns = 0;
+
+  initial begin
+    void'($value$plusargs("directory_fault_from_ns=%d", fault_from_ns));
+    void'($value$plusargs("directory_fault_until_ns=%d", fault_until_ns));
+  end
+
   // Write under the bit mask
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -26,6 +36,9 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
       rdata_out <= memory[raddr_in];
+      if ($realtime >= fault_from_ns && $realtime < fault_until_ns) begin
+        rdata_out[0] <= 1'b0;
+      end
     end else begin
       rdata_out <= 'x;
     end
