@@ -7,3 +7,8 @@ FORMAL_BUILD = $(abspath $(BUILD)/formal)
 formal:
 	mkdir -p $(FORMAL_BUILD)
 	cd formal && sby -f -j 2 --prefix $(FORMAL_BUILD)/partition_directory partition_directory.sby
+
+# The directory proof on mutated copies of the RTL, outside CI
+.PHONY: formal-mutants
+formal-mutants:
+	python3 formal/mutant_proofs.py $(FORMAL_BUILD)/mutants
