@@ -29,7 +29,7 @@ Store         ``fakeram_256x128``     4      1,024 entries, pointer bits 1:0 pic
 
 A directory entry holds the chain head (10 bits), the chain length (6 bits, saturating at 63) and the 16-bit tag. A store word holds the key, the payload, the next pointer and a ``last`` bit that is set on the first entry of a chain. The walk ends on ``last``, because the length saturates. The next pointer and ``last`` sit in bits 127:117, whose read pins lie closest to the address pins. Allocation is in order, so with the pointer's low bits selecting the macro, consecutive builds rotate over all four macros and a chain's entries rarely share a macro with the build being written.
 
-The macros take 4 x 1,404.5 + 2 x 280.9 = 6,180 um2 in each partition. Every macro sits behind a wrapper. The kit's fakeregfile model has the wrong ports and its fakeram model ORs writes, so ``rtl/macro_models`` holds our own behavioural models. A directory read of a word that is written in the same cycle returns X for the whole word in our model, and the design never relies on such a read.
+The macros take 4 x 1,404.5 + 2 x 280.9 = 6,180 um2 in each partition. Every macro sits behind a wrapper. The kit's fakeregfile model has the wrong ports and its fakeram model ORs writes, so ``rtl/macro_models`` holds our own behavioural models. A directory read of a word that is written in the same cycle returns X for the whole word in our model, and the design never relies on such a read. For the BIST test, each model can hold bit 0 of its read word at 0 over a window of simulation time that plusargs give (``+directory_fault_from_ns``, ``+directory_fault_until_ns``, ``+store_fault_from_ns``, ``+store_fault_until_ns``). Without them the models have no fault.
 
 Pipeline
 ^^^^^^^^
