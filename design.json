@@ -91,7 +91,8 @@
       "+test=commands",
       "+test=resets",
       "+test=registers",
-      "+test=bist_fault +directory_fault_until_ns=6000 +store_fault_from_ns=6000 +store_fault_until_ns=10000"
+      "+test=bist_fault +directory_fault_until_ns=6000 +store_fault_from_ns=6000 +store_fault_until_ns=10000",
+      "+test=walks"
     ]
   },
   "spec": "doc/specification.rst",

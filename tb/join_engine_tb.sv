@@ -623,6 +623,134 @@ module join_engine_tb;
     repeat (50) @(negedge clk);
   endtask
 
+  // Walks: a few buckets in every partition, each holding several keys that are built many times over, so
+  // that every chain runs to tens of entries across all four store macros. Probes of those keys then queue
+  // behind the walks while builds into the same partitions keep arriving. The last key of each bucket is
+  // never built, so its probes walk a chain without a match.
+  localparam int WALK_BUCKETS = 3;
+  localparam int WALK_BUCKET_KEYS = 4;
+  localparam int WALK_KEYS = WALK_BUCKETS * WALK_BUCKET_KEYS;
+  localparam int WALK_BUILDS = 24;
+
+  logic [63:0] walk_key [8][WALK_KEYS];
+  logic [31:0] walk_hash [8][WALK_KEYS];
+  logic [47:0] walk_payload [8][WALK_KEYS][WALK_BUILDS];
+  int walk_builds [8][WALK_KEYS];
+
+  function automatic void choose_walk_keys();
+    logic [63:0] candidate;
+    logic [8:0] bucket [8][WALK_BUCKETS];
+    int buckets [8];
+    int found [8][WALK_BUCKETS];
+    int missing;
+
+    for (int p = 0; p < 8; p++) begin
+      buckets[p] = 0;
+      for (int k = 0; k < WALK_KEYS; k++) begin
+        walk_builds[p][k] = 0;
+      end
+    end
+    candidate = {$urandom(), $urandom()};
+    missing = 8 * WALK_KEYS;
+    while (missing != 0) begin
+      logic [31:0] hash;
+      int p;
+      int j;
+      candidate = candidate + 64'h9E37_79B9_7F4A_7C15;
+      hash = key_hash(candidate);
+      p = int'(hash[2:0]);
+      j = -1;
+      for (int b = 0; b < buckets[p]; b++) begin
+        if (bucket[p][b] == hash[11:3]) begin
+          j = b;
+        end
+      end
+      if (j < 0 && buckets[p] < WALK_BUCKETS) begin
+        j = buckets[p];
+        bucket[p][j] = hash[11:3];
+        found[p][j] = 0;
+        buckets[p]++;
+      end
+      if (j >= 0 && found[p][j] < WALK_BUCKET_KEYS) begin
+        walk_key[p][j * WALK_BUCKET_KEYS + found[p][j]] = candidate;
+        walk_hash[p][j * WALK_BUCKET_KEYS + found[p][j]] = hash;
+        found[p][j]++;
+        missing--;
+      end
+    end
+  endfunction
+
+  // A build of a walk key of `partition`, or a probe when `probe` is set or the key has its builds. A probe
+  // expects one record for every earlier build of its key, newest first.
+  function automatic logic [127:0] walk_tuple(input int partition, input bit probe, input int batch,
+                                               inout int records);
+    logic [127:0] tuple;
+    int k;
+    k = $urandom_range(WALK_KEYS - 1);
+    if (!probe && k % WALK_BUCKET_KEYS == WALK_BUCKET_KEYS - 1) begin
+      k--;
+    end
+    tuple = {15'($urandom()), 1'b1, 16'($urandom()), 32'($urandom()), walk_key[partition][k]};
+    if (!probe && walk_builds[partition][k] < WALK_BUILDS) begin
+      tuple[112] = 1'b0;
+      walk_payload[partition][k][walk_builds[partition][k]] = tuple[111:64];
+      walk_builds[partition][k]++;
+      return tuple;
+    end
+    for (int j = walk_builds[partition][k] - 1; j >= 0; j--) begin
+      expect_record({tuple[127:112], walk_hash[partition][k][15:3], walk_hash[partition][k][2:0],
+                     walk_payload[partition][k][j], tuple[111:64]}, batch);
+      records++;
+    end
+    return tuple;
+  endfunction
+
+  // Beats of four lanes to random partitions. A lane is empty with `empty_percent` and otherwise holds a
+  // probe with `probe_percent`, else a build. Batches end after 1 to `longest_batch` beats, and an empty beat
+  // with tlast now and then puts two markers next to each other.
+  task automatic make_walks_case(input int beats, input int empty_percent, input int probe_percent,
+                                 input int longest_batch);
+    int batch;
+    int records;
+    int batch_left;
+
+    if (scoreboard_done()) begin
+      scoreboard_clear();
+    end
+    case_first_batch = batches_expected;
+    case_row_records[0] = 0;
+    case_row_records[1] = 0;
+    batch = batches_expected;
+    records = 0;
+    in_tuples = 0;
+    batch_left = $urandom_range(longest_batch, 1);
+    for (int i = 0; i < beats; i++) begin
+      bit empty_beat;
+      batch_left--;
+      in_lines[i] = '0;
+      in_lines[i][516] = batch_left == 0 || i == beats - 1;
+      empty_beat = $urandom_range(99) < 4;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (empty_beat || $urandom_range(99) < empty_percent) begin
+          continue;
+        end
+        in_lines[i][512 + lane] = 1'b1;
+        in_lines[i][128 * lane +: 128] = walk_tuple($urandom_range(7), $urandom_range(99) < probe_percent, batch,
+                                                     records);
+        in_tuples++;
+      end
+      if (in_lines[i][516]) begin
+        batch++;
+        batch_left = $urandom_range(longest_batch, 1);
+      end
+    end
+    in_lines[beats] = {4'hF, 520'b0};
+    in_count = beats;
+    batches_expected = batch;
+    note($sformatf("walks case: %0d beats, %0d tuples, %0d records, %0d batches", beats, in_tuples, records,
+                   batch - case_first_batch));
+  endtask
+
   // Output sink. In bursts m_axis_tready alternates between low and high runs of random length, so the
   // result path fills up completely and drains again.
   int sink_ready_percent = 100;
@@ -1397,6 +1525,33 @@ module join_engine_tb;
     check_counters("stalls");
   endtask
 
+  task automatic run_walks();
+    power_up("walks");
+    choose_walk_keys();
+
+    // chains of tens of entries in every partition, with few probes yet
+    make_walks_case(200, 0, 10, 12);
+    source_start();
+    wait_source(100_000, "walks: chains");
+    wait_results(100_000, "walks: chains");
+
+    // dense probes and interleaved builds, at full output rate and then behind stalls of random length
+    for (int round = 0; round < 4; round++) begin
+      if (round == 0) begin
+        sink_steady(100);
+      end else begin
+        sink_bursts(8 * round, 4 * round);
+      end
+      make_walks_case(250, 10, 70, 4);
+      source_start(-1, 5 * round);
+      wait_source(200_000, "walks");
+      wait_results(200_000, "walks");
+    end
+    sink_steady(100);
+    repeat (50) @(negedge clk);
+    check_counters("walks");
+  endtask
+
   // Power-down after a case was sent behind a held output: pwr_req must stay high until every record has left
   task automatic power_down_with_output_held(input string name);
     realtime start;
@@ -2169,6 +2324,7 @@ module join_engine_tb;
       "resets": run_resets();
       "registers": run_registers();
       "bist_fault": run_bist_fault();
+      "walks": run_walks();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (200) @(negedge clk);
