@@ -623,35 +623,44 @@ module join_engine_tb;
     repeat (50) @(negedge clk);
   endtask
 
-  // Walks: a few buckets in every partition, each holding several keys that are built many times over, so
-  // that every chain runs to tens of entries across all four store macros. Probes of those keys then queue
-  // behind the walks while builds into the same partitions keep arriving. The last key of each bucket is
-  // never built, so its probes walk a chain without a match.
-  localparam int WALK_BUCKETS = 3;
-  localparam int WALK_BUCKET_KEYS = 4;
+  // Walks: eight buckets in every partition, each holding several keys that are built many times over.
+  // The random cases build the first four, whose chains run to tens of entries spread over all four store
+  // macros. The timed blocks build the other four, bucket 4 + m only with entries that land in macro m. Probes
+  // of those keys queue behind the walks while builds into the same partitions keep arriving. The last key
+  // of each bucket is never built, so its probes walk a chain without a match. Miss keys lie in buckets
+  // that are never built, so their probes end at the tag check and take a partition cycle without a walk or
+  // a store entry.
+  localparam int WALK_BUCKETS = 8;
+  localparam int WALK_BUCKET_KEYS = 6;
   localparam int WALK_KEYS = WALK_BUCKETS * WALK_BUCKET_KEYS;
-  localparam int WALK_BUILDS = 24;
+  localparam int WALK_BUILDS = 32;
+  localparam int MISS_KEYS = 4;
 
   logic [63:0] walk_key [8][WALK_KEYS];
   logic [31:0] walk_hash [8][WALK_KEYS];
   logic [47:0] walk_payload [8][WALK_KEYS][WALK_BUILDS];
   int walk_builds [8][WALK_KEYS];
+  int walk_entries [8];
+  logic [63:0] miss_key [8][MISS_KEYS];
 
   function automatic void choose_walk_keys();
     logic [63:0] candidate;
     logic [8:0] bucket [8][WALK_BUCKETS];
     int buckets [8];
     int found [8][WALK_BUCKETS];
+    int misses [8];
     int missing;
 
     for (int p = 0; p < 8; p++) begin
       buckets[p] = 0;
+      misses[p] = 0;
+      walk_entries[p] = 0;
       for (int k = 0; k < WALK_KEYS; k++) begin
         walk_builds[p][k] = 0;
       end
     end
     candidate = {$urandom(), $urandom()};
-    missing = 8 * WALK_KEYS;
+    missing = 8 * (WALK_KEYS + MISS_KEYS);
     while (missing != 0) begin
       logic [31:0] hash;
       int p;
@@ -676,33 +685,109 @@ module join_engine_tb;
         walk_hash[p][j * WALK_BUCKET_KEYS + found[p][j]] = hash;
         found[p][j]++;
         missing--;
+      end else if (j < 0 && misses[p] < MISS_KEYS) begin
+        miss_key[p][misses[p]] = candidate;
+        misses[p]++;
+        missing--;
       end
     end
   endfunction
 
-  // A build of a walk key of `partition`, or a probe when `probe` is set or the key has its builds. A probe
-  // expects one record for every earlier build of its key, newest first.
-  function automatic logic [127:0] walk_tuple(input int partition, input bit probe, input int batch,
-                                               inout int records);
-    logic [127:0] tuple;
+  function automatic bit walk_key_built(input int k);
+    return k % WALK_BUCKET_KEYS != WALK_BUCKET_KEYS - 1;
+  endfunction
+
+  function automatic int bucket_entries(input int partition, input int bucket);
+    int entries;
+    entries = 0;
+    for (int k = bucket * WALK_BUCKET_KEYS; k < (bucket + 1) * WALK_BUCKET_KEYS; k++) begin
+      entries += walk_builds[partition][k];
+    end
+    return entries;
+  endfunction
+
+  // Probe A of a timed block walks the whole chain. The bucket's unbuilt key does so without a match when
+  // the built keys have set both of its tag bits, and otherwise the least built key is taken.
+  function automatic int chain_walker_key(input int partition, input int bucket);
+    logic [15:0] tag;
+    logic [31:0] hash;
     int k;
-    k = $urandom_range(WALK_KEYS - 1);
-    if (!probe && k % WALK_BUCKET_KEYS == WALK_BUCKET_KEYS - 1) begin
-      k--;
+    int least;
+    tag = '0;
+    least = bucket * WALK_BUCKET_KEYS;
+    for (k = bucket * WALK_BUCKET_KEYS; k < (bucket + 1) * WALK_BUCKET_KEYS - 1; k++) begin
+      hash = walk_hash[partition][k];
+      if (walk_builds[partition][k] != 0) begin
+        tag[hash[15:12]] = 1'b1;
+        tag[hash[19:16]] = 1'b1;
+      end
+      if (walk_builds[partition][k] < walk_builds[partition][least]) begin
+        least = k;
+      end
     end
+    hash = walk_hash[partition][k];
+    return tag[hash[15:12]] && tag[hash[19:16]] ? k : least;
+  endfunction
+
+  // A probe of walk key k, which expects one record for every earlier build of its key, newest first
+  function automatic logic [127:0] walk_probe(input int partition, input int k, input int batch, inout int records);
+    logic [127:0] tuple;
     tuple = {15'($urandom()), 1'b1, 16'($urandom()), 32'($urandom()), walk_key[partition][k]};
-    if (!probe && walk_builds[partition][k] < WALK_BUILDS) begin
-      tuple[112] = 1'b0;
-      walk_payload[partition][k][walk_builds[partition][k]] = tuple[111:64];
-      walk_builds[partition][k]++;
-      return tuple;
-    end
     for (int j = walk_builds[partition][k] - 1; j >= 0; j--) begin
       expect_record({tuple[127:112], walk_hash[partition][k][15:3], walk_hash[partition][k][2:0],
                      walk_payload[partition][k][j], tuple[111:64]}, batch);
       records++;
     end
     return tuple;
+  endfunction
+
+  // A build of walk key k, or a probe of it once the key has all its builds
+  function automatic logic [127:0] walk_build(input int partition, input int k, input int batch, inout int records);
+    logic [127:0] tuple;
+    if (walk_builds[partition][k] == WALK_BUILDS) begin
+      return walk_probe(partition, k, batch, records);
+    end
+    tuple = {15'($urandom()), 1'b0, 16'($urandom()), 32'($urandom()), walk_key[partition][k]};
+    walk_payload[partition][k][walk_builds[partition][k]] = tuple[111:64];
+    walk_builds[partition][k]++;
+    walk_entries[partition]++;
+    return tuple;
+  endfunction
+
+  function automatic logic [127:0] walk_tuple(input int partition, input bit probe, input int batch,
+                                               inout int records);
+    int k;
+    k = $urandom_range(WALK_KEYS / 2 - 1);
+    if (probe) begin
+      return walk_probe(partition, k, batch, records);
+    end
+    if (!walk_key_built(k)) begin
+      k--;
+    end
+    return walk_build(partition, k, batch, records);
+  endfunction
+
+  // A build into the bucket kept for the store macro that the partition's next entry takes
+  function automatic logic [127:0] steered_build(input int partition, input int batch, inout int records);
+    int bucket;
+    bucket = 4 + walk_entries[partition] % 4;
+    return walk_build(partition, bucket * WALK_BUCKET_KEYS + $urandom_range(WALK_BUCKET_KEYS - 2), batch, records);
+  endfunction
+
+  function automatic logic [127:0] miss_probe(input int partition);
+    int k;
+    k = $urandom_range(MISS_KEYS - 1);
+    return {15'($urandom()), 1'b1, 16'($urandom()), 32'($urandom()), miss_key[partition][k]};
+  endfunction
+
+  function automatic void start_generated_case();
+    if (scoreboard_done()) begin
+      scoreboard_clear();
+    end
+    case_first_batch = batches_expected;
+    case_row_records[0] = 0;
+    case_row_records[1] = 0;
+    in_tuples = 0;
   endfunction
 
   // Beats of four lanes to random partitions. A lane is empty with `empty_percent` and otherwise holds a
@@ -714,15 +799,9 @@ module join_engine_tb;
     int records;
     int batch_left;
 
-    if (scoreboard_done()) begin
-      scoreboard_clear();
-    end
-    case_first_batch = batches_expected;
-    case_row_records[0] = 0;
-    case_row_records[1] = 0;
+    start_generated_case();
     batch = batches_expected;
     records = 0;
-    in_tuples = 0;
     batch_left = $urandom_range(longest_batch, 1);
     for (int i = 0; i < beats; i++) begin
       bit empty_beat;
@@ -749,6 +828,86 @@ module join_engine_tb;
     batches_expected = batch;
     note($sformatf("walks case: %0d beats, %0d tuples, %0d records, %0d batches", beats, in_tuples, records,
                    batch - case_first_batch));
+  endtask
+
+  // Block packing: tuples fill the lanes of a beat in order, and a batch end closes the beat
+  int pack_beat = 0;
+  int pack_lane = 0;
+  int pack_batch = 0;
+
+  function automatic void pack_tuple(input logic [127:0] tuple);
+    if (pack_lane == 0) begin
+      in_lines[pack_beat] = '0;
+    end
+    in_lines[pack_beat][512 + pack_lane] = 1'b1;
+    in_lines[pack_beat][128 * pack_lane +: 128] = tuple;
+    in_tuples++;
+    pack_lane++;
+    if (pack_lane == 4) begin
+      pack_lane = 0;
+      pack_beat++;
+    end
+  endfunction
+
+  function automatic void pack_batch_end();
+    if (pack_lane == 0) begin
+      in_lines[pack_beat] = '0;
+    end
+    in_lines[pack_beat][516] = 1'b1;
+    pack_lane = 0;
+    pack_beat++;
+    pack_batch++;
+  endfunction
+
+  // Timed blocks, one partition at a time, which takes them at one tuple a cycle. Probe A walks a chain
+  // that lies wholly in one store macro, and probe B of the same bucket follows it at a distance of about
+  // the chain's length, give or take a few tuples, so that B reaches the walker around the cycle where A's
+  // walk ends. The tuples in between are steered builds, first a run right behind A that lands while A
+  // walks, so that every fourth build writes the macro that A reads and meets the word waiting there, then
+  // miss probes, then a few more builds. Sometimes the batch ends between the fillers and B, so that a
+  // marker comes right behind A's walk, and it always ends behind B.
+  task automatic make_timed_walks_case(input int blocks);
+    int records;
+
+    start_generated_case();
+    pack_beat = 0;
+    pack_lane = 0;
+    pack_batch = batches_expected;
+    records = 0;
+    for (int block = 0; block < blocks; block++) begin
+      int partition;
+      int bucket;
+      int distance;
+      int early;
+      int late;
+      partition = block % 8;
+      bucket = 4 + $urandom_range(3);
+      distance = bucket_entries(partition, bucket) + (block / 8) % 12 - 4;
+      early = $urandom_range(16, 8);
+      late = $urandom_range(6, 2);
+      pack_tuple(walk_probe(partition, chain_walker_key(partition, bucket), pack_batch, records));
+      for (int i = 1; i < distance; i++) begin
+        if (i <= early || distance - i <= late) begin
+          pack_tuple(steered_build(partition, pack_batch, records));
+        end else begin
+          pack_tuple(miss_probe(partition));
+        end
+      end
+      if ($urandom_range(1) == 0) begin
+        pack_batch_end();
+      end
+      pack_tuple(walk_probe(partition, bucket * WALK_BUCKET_KEYS + $urandom_range(WALK_BUCKET_KEYS - 2), pack_batch,
+                            records));
+      repeat ($urandom_range(3)) begin
+        pack_tuple(steered_build(partition, pack_batch, records));
+      end
+      pack_batch_end();
+    end
+    in_lines[pack_beat] = {4'hF, 520'b0};
+    in_count = pack_beat;
+    note($sformatf("timed walks case: %0d beats, %0d tuples, %0d records, %0d batches", in_count, in_tuples, records,
+                   pack_batch - batches_expected));
+    batches_expected = pack_batch;
   endtask
 
   // Output sink. In bursts m_axis_tready alternates between low and high runs of random length, so the
@@ -1547,8 +1706,27 @@ module join_engine_tb;
       wait_source(200_000, "walks");
       wait_results(200_000, "walks");
     end
+
+    // timed blocks at full output rate, then behind short stalls
+    for (int round = 0; round < 3; round++) begin
+      if (round < 2) begin
+        sink_steady(100);
+      end else begin
+        sink_bursts(6, 10);
+      end
+      make_timed_walks_case(96);
+      source_start();
+      wait_source(200_000, "timed walks");
+      wait_results(200_000, "timed walks");
+    end
     sink_steady(100);
     repeat (50) @(negedge clk);
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("walks: partition %0d holds %0d entries", p, walk_entries[p]));
+      if (walk_entries[p] > 1024) begin
+        fail($sformatf("walks: partition %0d was given %0d builds, more than its store holds", p, walk_entries[p]));
+      end
+    end
     check_counters("walks");
   endtask
 
