@@ -213,7 +213,8 @@ fault          ``pwr_good`` lost in mid-batch, during power-up, a clear and a BI
 commands       clear with results stalled and probes queued, BIST, a command while pending or off (S3)
 resets         each reset alone in mid-traffic and at its minimum length, alone and together, and in each cycle of a command crossing (R6, S1)
 registers      register access, error responses, reset values and counters
-walks          chains of tens of entries in every partition, probed densely while builds into the same partitions continue, in short batches, at full output rate and behind output stalls of random length. Then timed blocks in each partition: a walk of a chain that lies in one store macro while builds write that macro, and a second probe of the chain that reaches the walker within a few cycles of the walk's end, with or without a batch marker between them
+bist_fault     BIST with a stuck read bit in every directory macro, then in every store macro, then with none, and the result kept through a clear
+walks          long chains in every partition probed densely while builds continue, behind output stalls, and walks over one store macro while builds write it, with the next probe or a marker close behind
 =============  ==============================================================================
 
-``formal/`` proves the directory update and its bypass by k-induction against a reference directory. Mutants and line and branch coverage are judged by the sign-off command at both levels, and both run in CI. Outside the bench, ``make four-state`` checks that no control output of the top is unknown after reset (Icarus), ``make power-off-sim`` powers the netlist off while idle with the partition outputs unknown and back on, and ``make scan-shift-partition`` and ``make scan-shift-engine`` shift patterns through every chain of the netlists.
+``formal/`` proves the directory update and its bypass by k-induction against a reference directory. Mutants and line and branch coverage are judged by the sign-off command at both levels, and both run in CI. ``make formal-mutants`` runs the proof on the two directory mutants that no bench run can catch. Outside the bench, ``make four-state`` checks that no control output of the top is unknown after reset (Icarus), ``make power-off-sim`` powers the netlist off while idle with the partition outputs unknown and back on, and ``make scan-shift-partition`` and ``make scan-shift-engine`` shift patterns through every chain of the netlists.
