@@ -233,7 +233,7 @@ Top, hold::
 Surviving mutants
 -----------------
 
-The mutant checks passed their bars (85% of all, 70% of control), but these mutants of the runs' samples survived, and no better test has been written for them yet::
+The mutant checks passed their bars (85% of all, 70% of control), but these mutants of the runs' samples survived. The tests and proofs written for them afterwards are in ``runs/mutants.rst``::
 
     partition, all (3 of 30):
       partition_control.sv:33    '!clear_active' stuck at 1 in the logic of u_control.table_ready

@@ -8,7 +8,9 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 **Status: signed off.** Both levels pass the sign-off command with SIGNOFF PASS in one `make signoff` from a clean checkout, every limit in the table below is met, and nothing is pending. The cell counts, which are estimates, stand above the corrected plan's. `make release`, which applies the release bars (no open item, every figure within 2% of `runs/signoff.csv`), gave SIGNOFF PASS at both levels.
 
-Release 1.0 is the build of commit eede22c; the commits after it add the own clock report (`make clock-report`, which judges nothing) and change documents and records only. Its figures come from one run of `make -j 2 -k signoff` at commit eede22c (`runs/make_signoff.rst`), which built both levels from a clean clone with an empty build folder and ran the sign-off command at both levels with `--record`, the IR sum and the project's own scripts. That run reached its verdicts in a second invocation in the same build folder: the first one, at 6c8616f, gave the sign-off runs `--release` beside `--record`, which the command refuses, and it was stopped in the top's global route. The two commits differ in the Makefile's sign-off recipes only, and every database was built by `make signoff`.
+Release 1.0 is the build of commit eede22c. Its figures come from one run of `make -j 2 -k signoff` at commit eede22c (`runs/make_signoff.rst`), which built both levels from a clean clone with an empty build folder and ran the sign-off command at both levels with `--record`, the IR sum and the project's own scripts. That run reached its verdicts in a second invocation in the same build folder: the first one, at 6c8616f, gave the sign-off runs `--release` beside `--record`, which the command refuses, and it was stopped in the top's global route. The two commits differ in the Makefile's sign-off recipes only, and every database was built by `make signoff`.
+
+The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`, `runs/mutants.rst`).
 
 - `join_partition` (p24 r3): SIGNOFF PASS, 27 checks passed; not applicable: lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels, faults, record (written, not compared).
 - `join_engine` (e16 r1b, with p24 r3 in every instance): SIGNOFF PASS, 28 checks passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (written, not compared). Then `make check-ir-sum` passed.
@@ -69,13 +71,13 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (ten runs, all passing, and from every random start on both netlists), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
+Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs since release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +0.8 ps at the top (stream input `s_axis_tdata[483]`) and hold +1.4 ps (shift at FF). The closure round does not repair setup again after it moves the far registers.
-- The mutants that survived the sign-off runs' samples (3 of 30 and 4 of 20 in the partition, 2 of 30 and 2 of 20 at the top, listed in `runs/make_signoff.rst`) have no better test yet. The bars pass, but each survivor is a gap in the benches: the BIST's done and fail paths and the directory's write mask are the weakest.
+- Eight mutants of the sign-off samples still survive every bench run (`runs/mutants.rst`). The bench run `bist_fault` catches three of the eleven that survived release 1.0's runs, and `walks` catches none. The directory proof shows that two of the eight change nothing that a partition sends (`make formal-mutants`), and two walker mutants can never act in operation. The other four change the partition's ports or the walker's timing only in ways the engine's ports do not show or the interface does not bound: `table_ready` during a clear, `status_bist_done` at the start of the clear after a BIST, the ingress count in `busy`, and a held offset that delays a probe's start by one cycle. They stay listed with their reasons.
 
 ## Tools
 
@@ -89,7 +91,7 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the directory update proof (`make formal`), the partition through global placement with its two checks (floorplan, scan chains and constraints) and early sign-off, and early sign-off of the top on its synthesised netlist.
 
-`make -j 2 -k signoff` builds both levels to GDS, runs the sign-off command at each level with `--record`, the IR sum and then the own scripts on the routed results. It took 5 h 2 min in the run of `runs/make_signoff.rst`. `make release` then runs the sign-off command with the release bars at each level, in folders of its own; it compares the figures with `runs/signoff.csv`, so it follows a recorded run. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `clock-report` (insertion and skew of `clk` at FF and of `pclk` and `scan_clk` at SS and FF, for the integration notes), `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
+`make -j 2 -k signoff` builds both levels to GDS, runs the sign-off command at each level with `--record`, the IR sum and then the own scripts on the routed results. It took 5 h 2 min in the run of `runs/make_signoff.rst`. `make release` then runs the sign-off command with the release bars at each level, in folders of its own; it compares the figures with `runs/signoff.csv`, so it follows a recorded run. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `formal-mutants` (the directory proof on mutated copies of the RTL), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `clock-report` (insertion and skew of `clk` at FF and of `pclk` and `scan_clk` at SS and FF, for the integration notes), `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
 
 ## Layout
 
