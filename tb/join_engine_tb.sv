@@ -511,6 +511,15 @@ module join_engine_tb;
   logic [47:0] built_payload [8][BUILT_KEYS][64];
   int built_count [8][BUILT_KEYS];
 
+  // End line and batch count of a case generated in the bench
+  task automatic end_generated_case(input string name, input int beats, input int batch, input int records);
+    in_lines[beats] = {4'hF, 520'b0};
+    in_count = beats;
+    note($sformatf("%s case: %0d beats, %0d tuples, %0d records, %0d batches", name, beats, in_tuples, records,
+                   batch - batches_expected));
+    batches_expected = batch;
+  endtask
+
   task automatic make_collision_case(input int beats, input int batch_beats);
     logic [63:0] candidate;
     int found [8];
@@ -608,11 +617,7 @@ module join_engine_tb;
         batch++;
       end
     end
-    in_lines[beats] = {4'hF, 520'b0};
-    in_count = beats;
-    batches_expected = batch;
-    note($sformatf("collision case: %0d beats, %0d tuples, %0d records, %0d batches", beats, in_tuples, records,
-                   batch - case_first_batch));
+    end_generated_case("collision", beats, batch, records);
   endtask
 
   task automatic run_collision_case(input int gap_percent);
@@ -823,11 +828,7 @@ module join_engine_tb;
         batch_left = $urandom_range(longest_batch, 1);
       end
     end
-    in_lines[beats] = {4'hF, 520'b0};
-    in_count = beats;
-    batches_expected = batch;
-    note($sformatf("walks case: %0d beats, %0d tuples, %0d records, %0d batches", beats, in_tuples, records,
-                   batch - case_first_batch));
+    end_generated_case("walks", beats, batch, records);
   endtask
 
   // Block packing: tuples fill the lanes of a beat in order, and a batch end closes the beat
@@ -903,11 +904,7 @@ module join_engine_tb;
       end
       pack_batch_end();
     end
-    in_lines[pack_beat] = {4'hF, 520'b0};
-    in_count = pack_beat;
-    note($sformatf("timed walks case: %0d beats, %0d tuples, %0d records, %0d batches", in_count, in_tuples, records,
-                   pack_batch - batches_expected));
-    batches_expected = pack_batch;
+    end_generated_case("timed walks", pack_beat, pack_batch, records);
   endtask
 
   // Output sink. In bursts m_axis_tready alternates between low and high runs of random length, so the
