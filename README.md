@@ -10,14 +10,14 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 Release 1.0 is the build of commit eede22c. Its figures come from one run of `make -j 2 -k signoff` at commit eede22c (`runs/make_signoff.rst`), which built both levels from a clean clone with an empty build folder and ran the sign-off command at both levels with `--record`, the IR sum and the project's own scripts. That run reached its verdicts in a second invocation in the same build folder: the first one, at 6c8616f, gave the sign-off runs `--release` beside `--record`, which the command refuses, and it was stopped in the top's global route. The two commits differ in the Makefile's sign-off recipes only, and every database was built by `make signoff`.
 
-The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`, `runs/mutants.rst`).
-
 - `join_partition` (p24 r3): SIGNOFF PASS, 27 checks passed; not applicable: lock (no locked copy beside the clone), frozen, antenna, rebuilt, levels, faults, record (written, not compared).
 - `join_engine` (e16 r1b, with p24 r3 in every instance): SIGNOFF PASS, 28 checks passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (written, not compared). Then `make check-ir-sum` passed.
 - `make release` (the release bars, each level in a run of its own after the recorded runs, in the same clone): SIGNOFF PASS at both levels: the partition with 28 checks and the top with 29, `record` among them at both (19 and 20 figures within 2% of `runs/signoff.csv`); lock, frozen, antenna, rebuilt and faults not applicable, and levels too in the partition.
 - Own scripts on the final databases, in the same `make signoff`: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
 
-The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s; the later commit changes only documents and records.
+The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s, and again at a6fbaf7, with the two new bench runs, in 9 min 52 s.
+
+The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`, `runs/mutants.rst`).
 
 ## Targets
 
@@ -59,6 +59,8 @@ Figures from `make signoff` at eede22c (`runs/make_signoff.rst`, `runs/signoff.c
 | Mutants, top (all, control) | 85%, 70% | 93.3%, 90% | 93%, 90% |
 | Line and branch coverage | 90% | partition 99.4% / 99.2%, top 99.8% / 99.7% | same |
 
+The mutant and coverage rows are from release 1.0. With the two bench runs added since, the top catches 100% and 90% of its samples and the partition 90% and 85%, and line and branch coverage are 100% at both levels (`runs/mutants.rst`).
+
 The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, the bottom of its range, so the planned sizes are corrected in `doc/specification.rst` (Sizes). The spine has 48,070 placed cells against the corrected estimate of about 39,000, since the ECO rounds and hold repair add buffers; its synthesised count is 40,221. The earlier hand-off's figures are from p20 and e12 as recorded in `runs/join_engine_top.rst` and the records it names.
 
 ## Hand-off
@@ -71,7 +73,7 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs since release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
+Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs, ten of them at release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
