@@ -616,3 +616,5 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (routed clean in 10 iterations)
      - 48,070 spine cells; SIGNOFF PASS, 28 checks; insertion 574.5 ps, skew 93.3 ps
      - ``make_signoff.rst``
+
+Two records are not flow runs: ``mutants.rst`` (bench runs and proofs for the mutants that survived release 1.0) and ``handoff.rst`` (hand-off views and the Liberty read-back).
