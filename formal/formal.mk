@@ -12,3 +12,9 @@ formal:
 .PHONY: formal-mutants
 formal-mutants:
 	python3 formal/mutant_proofs.py $(FORMAL_BUILD)/mutants
+
+# Walker held-state proof, outside CI
+.PHONY: formal-walker
+formal-walker:
+	mkdir -p $(FORMAL_BUILD)
+	cd formal && sby -f -j 4 --prefix $(FORMAL_BUILD)/partition_walker partition_walker.sby
