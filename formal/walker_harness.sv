@@ -220,6 +220,7 @@ module walker_harness #(
   always_comb begin
     if (rst_n) begin
       new_probe_not_blocked: assert (!(new_probe_start && u_walker.must_write[head_macro]));
+      held_never_meets_write: assert (!(u_walker.held_go && |u_walker.must_write));
       restart_on_probe: assert (!(restart && !held_probe_valid));
     end
   end
