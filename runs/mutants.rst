@@ -41,6 +41,8 @@ The three walker survivors live in the paths that start a probe from the walker'
 
 So the first two cannot occur in operation, and the third changes only the walker's timing. ``walks`` stays in the bench as a stress run of the walker, its write registers and the markers behind a walk.
 
+``make formal-walker`` (``formal/README.rst``, Walker held-state proof) turns the first two arguments into a proof. The probe queue and the walker are the RTL, the queue protocol and the allocation order of store writes are assumptions, and the store read data, keys, heads and result room are free in every cycle. Both trigger conditions are proved unreachable by k-induction, which closes at two cycles with seven invariants, with the probe queue at depth 8 and at 16, and abc pdr proves them again without the invariants. The proof also shows that ``must_write`` is never set in any cycle in which the walker issues from its held state. Covers reach a new probe from the held state, ``must_write``, a restart and a restart right behind a marker by step 7. With the store write address left free, the first property fails in step 5 on three writes in a row to one macro. The five tasks take 10 to 22 s of wall time with four jobs. So the mutants at lines 195 and 194 act only in states that the partition cannot reach, which the monitor counts had only suggested.
+
 Survivors that the engine's ports cannot show
 ---------------------------------------------
 
