@@ -1,7 +1,7 @@
 Surviving mutants after release 1.0
 ===================================
 
-The sign-off runs of release 1.0 (``runs/make_signoff.rst``) passed their mutant bars, but eleven mutants of the two samples survived every bench run. We added a bench run for the BIST's fail path and one for the walker's restart paths, and ran the directory proof on the two directory mutants. The RTL did not change, so the draw is the same as at eede22c.
+The sign-off runs of release 1.0 (``runs/make_signoff.rst``) passed their mutant bars, but eleven mutants of the two samples survived every bench run. We added a bench run for the BIST's fail path and one for the walker's restart paths, ran the directory proof on the two directory mutants, and proved that two walker mutants act only in unreachable states. The RTL did not change, so the draw is the same as at eede22c.
 
 BIST with faulty memories
 -------------------------

@@ -17,7 +17,7 @@ Release 1.0 is the build of commit eede22c. Its figures come from one run of `ma
 
 The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s, and again at a6fbaf7, with the two new bench runs, in 9 min 52 s.
 
-The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`, `runs/mutants.rst`).
+The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), a proof of the walker's held-state conditions (`make formal-walker`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`, `runs/mutants.rst`).
 
 ## Targets
 
@@ -73,13 +73,13 @@ The RTL is frozen at commit e827580 and has not changed since. The frozen outlin
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs, ten of them at release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proof of the directory update and its bypass, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
+Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs, ten of them at release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +0.8 ps at the top (stream input `s_axis_tdata[483]`) and hold +1.4 ps (shift at FF). The closure round does not repair setup again after it moves the far registers.
-- Eight mutants of the sign-off samples still survive every bench run (`runs/mutants.rst`). The bench run `bist_fault` catches three of the eleven that survived release 1.0's runs, and `walks` catches none. The directory proof shows that two of the eight change nothing that a partition sends (`make formal-mutants`), and two walker mutants can never act in operation. The other four change the partition's ports or the walker's timing only in ways the engine's ports do not show or the interface does not bound: `table_ready` during a clear, `status_bist_done` at the start of the clear after a BIST, the ingress count in `busy`, and a held offset that delays a probe's start by one cycle. They stay listed with their reasons.
+- Eight mutants of the sign-off samples still survive every bench run (`runs/mutants.rst`). The bench run `bist_fault` catches three of the eleven that survived release 1.0's runs, and `walks` catches none. The directory proof shows that two of the eight change nothing that a partition sends (`make formal-mutants`), and the walker proof (`make formal-walker`) shows that the conditions in which two walker mutants act are unreachable. The other four change the partition's ports or the walker's timing only in ways the engine's ports do not show or the interface does not bound: `table_ready` during a clear, `status_bist_done` at the start of the clear after a BIST, the ingress count in `busy`, and a held offset that delays a probe's start by one cycle. They stay listed with their reasons.
 
 ## Tools
 
@@ -93,7 +93,7 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the directory update proof (`make formal`), the partition through global placement with its two checks (floorplan, scan chains and constraints) and early sign-off, and early sign-off of the top on its synthesised netlist.
 
-`make -j 2 -k signoff` builds both levels to GDS, runs the sign-off command at each level with `--record`, the IR sum and then the own scripts on the routed results. It took 5 h 2 min in the run of `runs/make_signoff.rst`. `make release` then runs the sign-off command with the release bars at each level, in folders of its own; it compares the figures with `runs/signoff.csv`, so it follows a recorded run. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `formal-mutants` (the directory proof on mutated copies of the RTL), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `clock-report` (insertion and skew of `clk` at FF and of `pclk` and `scan_clk` at SS and FF, for the integration notes), `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
+`make -j 2 -k signoff` builds both levels to GDS, runs the sign-off command at each level with `--record`, the IR sum and then the own scripts on the routed results. It took 5 h 2 min in the run of `runs/make_signoff.rst`. `make release` then runs the sign-off command with the release bars at each level, in folders of its own; it compares the figures with `runs/signoff.csv`, so it follows a recorded run. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `formal-mutants` (the directory proof on mutated copies of the RTL), `formal-walker` (the walker's held-state proof), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `clock-report` (insertion and skew of `clk` at FF and of `pclk` and `scan_clk` at SS and FF, for the integration notes), `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
 
 ## Layout
 
