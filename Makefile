@@ -290,7 +290,7 @@ engine-function:
 	signoff run signoff/join_engine.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/join_engine.function
 
 # ---------------------------------------------------------------------------
-# Continuous integration: function at both levels, the proof, the partition
+# Continuous integration: function at both levels, the three proofs, the partition
 # through global placement with its checks, and the early sign-off of both
 # levels (the top on its synthesised netlist)
 
@@ -299,7 +299,7 @@ engine-early-synth: $(ENGINE_STAMPS)/synth
 	signoff run signoff/join_engine.toml -D partition_views=$(ENGINE_PARTITION_VIEWS) \
 	  --early $(ENGINE_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/join_engine.early
 
-ci: partition-function engine-function formal partition-ci
+ci: partition-function engine-function formal formal-walker formal-mutants partition-ci
 	$(MAKE) --no-print-directory engine-early-synth PARTITION_VIEW_STAGE=placed
 
 .PHONY: clean-partition

@@ -217,4 +217,4 @@ bist_fault     BIST with a stuck read bit in every directory macro, then in ever
 walks          long chains in every partition probed densely while builds continue, behind output stalls, and walks over one store macro while builds write it, with the next probe or a marker close behind
 =============  ==============================================================================
 
-``formal/`` proves the directory update and its bypass by k-induction against a reference directory. Mutants and line and branch coverage are judged by the sign-off command at both levels, and both run in CI. ``make formal-mutants`` runs the proof on the two directory mutants that no bench run can catch. ``make formal-walker`` proves, outside CI, that the walker never starts a new probe from its held state into a write register that must write, and never restarts from its held state on an entry that is not a probe. Outside the bench, ``make four-state`` checks that no control output of the top is unknown after reset (Icarus), ``make power-off-sim`` powers the netlist off while idle with the partition outputs unknown and back on, and ``make scan-shift-partition`` and ``make scan-shift-engine`` shift patterns through every chain of the netlists.
+``formal/`` proves the directory update and its bypass by k-induction against a reference directory. ``make formal-mutants`` runs that proof on the two directory mutants that no bench run can catch, and ``make formal-walker`` proves that the walker never starts a new probe from its held state into a write register that must write, and never restarts from its held state on an entry that is not a probe. Mutants and line and branch coverage are judged by the sign-off command at both levels. The three proofs, the mutants and the coverage all run in CI. Outside the bench, ``make four-state`` checks that no control output of the top is unknown after reset (Icarus), ``make power-off-sim`` powers the netlist off while idle with the partition outputs unknown and back on, and ``make scan-shift-partition`` and ``make scan-shift-engine`` shift patterns through every chain of the netlists.
