@@ -414,7 +414,7 @@ Memory models
 
 The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``. They come with an abstract and a Liberty view at the typical corner only, and with no layout. Both corners read the typical view with a 10% derate on the macros' cell delays, and the macros' power is taken as 2.0 mW for each store macro and 1.5 mW for each directory macro. Simulation uses our own behavioural models in ``rtl/macro_models``, because the kit's regfile model has the wrong ports and its RAM model ORs writes.
 
-Every figure that rests on these models is therefore an estimate. That covers every path that starts or ends at a macro pin, among them the chain step, whose budget rests on the store's 218 ps clock-to-output and 50 ps setup. It also covers the clock arrival at the 48 memory clock pins, the workload power and the IR drop of both levels, and the BIST, which has been run only against the behavioural models. DRC and LVS of the merged GDS see empty macro cells. A real macro will need both levels timed again, and its footprint, pins and power checked against the floorplan.
+Every figure that rests on these models is therefore an estimate. That covers every path that starts or ends at a macro pin, among them the chain step, whose budget rests on the store's 218 ps clock-to-output and 50 ps setup. It also covers the clock arrival at the 48 memory clock pins, the workload power and the IR drop of both levels, and the BIST, which has been run only against the behavioural models. In simulation it reported every partition failing when a stuck read bit was planted in every directory model and then in every store model, and a clean result once the fault was gone. DRC and LVS of the merged GDS see empty macro cells. A real macro will need both levels timed again, and its footprint, pins and power checked against the floorplan.
 
 What is open
 ------------
