@@ -71,3 +71,13 @@ Gate-level items       20 at each level              22 at each level           
 =====================  ============================  ============================  ============================
 
 At 9642088 the gate-level benches (``gatesim``) ran all twelve runs on the synthesised and final netlists of the release build at both levels, from four random starts each, and passed. ``bist_fault`` takes 0.20 s and ``walks`` 0.91 s of Verilator wall time in the top's bench. ``make formal-mutants`` passed in 52 s.
+
+Whole sign-off at 7953f92
+-------------------------
+
+Both levels were then signed off again in full at 7953f92 (the bench runs, the two proofs and these records), on the release build's databases and views, each run in a folder of its own without ``--record``, so that ``record`` compared every figure with ``runs/signoff.csv``. The partition ran with 4 jobs and the top with 8, side by side, from 06:09 to 06:58 UTC::
+
+    SIGNOFF PASS join_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS join_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` passed with 19 and 20 figures, ``levels`` passed at the top, and setup (+0.8 ps), hold (+1.4 ps) and power (284.85 mW) are the release's. ``lock`` was not applicable because the clone had no locked copy beside it.

@@ -17,7 +17,7 @@ Release 1.0 is the build of commit eede22c. Its figures come from one run of `ma
 
 The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s, and again at f2b7dc6, with the two new bench runs and the two new proofs, in 10 min 17 s.
 
-The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), a proof of the walker's held-state conditions (`make formal-walker`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`, `runs/mutants.rst`).
+The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), a proof of the walker's held-state conditions (`make formal-walker`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`), and a whole sign-off run at 7953f92 on the release build gave SIGNOFF PASS at both levels again, with 28 and 29 checks and every recorded figure within 2% (`runs/mutants.rst`).
 
 ## Targets
 
