@@ -2477,6 +2477,19 @@ module join_engine_tb;
     finish_run();
   end
 
+  // Runs. Verilator copies every task into the process that calls it, and with all runs in one process the C++
+  // compiler spent many minutes on the one function that it got. So each run has a process of its own.
+  bit run_started = 1'b0;
+
+  task automatic end_run();
+    repeat (200) @(negedge clk);
+    if (!scoreboard_done()) begin
+      fail($sformatf("run ended with %0d output batches and %0d records still expected", batches_expected - batches_seen,
+                     records_outstanding()));
+    end
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2489,25 +2502,103 @@ module join_engine_tb;
       fail("the bench's CRC-32C is wrong");
     end
     case (test_name)
-      "workload": run_workload();
-      "directed": run_directed();
-      "overflow": run_overflow();
-      "stalls": run_stalls();
-      "power": run_power();
-      "fault": run_fault();
-      "commands": run_commands();
-      "resets": run_resets();
-      "registers": run_registers();
-      "bist_fault": run_bist_fault();
-      "walks": run_walks();
-      default: fail({"unknown test ", test_name});
+      "workload", "directed", "overflow", "stalls", "power", "fault", "commands", "resets", "registers", "bist_fault",
+      "walks": begin
+        run_started = 1'b1;
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
     endcase
-    repeat (200) @(negedge clk);
-    if (!scoreboard_done()) begin
-      fail($sformatf("run ended with %0d output batches and %0d records still expected", batches_expected - batches_seen,
-                     records_outstanding()));
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
     end
-    finish_run();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "directed") begin
+      run_directed();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "overflow") begin
+      run_overflow();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stalls") begin
+      run_stalls();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "power") begin
+      run_power();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fault") begin
+      run_fault();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "commands") begin
+      run_commands();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      run_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_fault") begin
+      run_bist_fault();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "walks") begin
+      run_walks();
+      end_run();
+    end
   end
 
 endmodule
