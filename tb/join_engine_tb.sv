@@ -199,18 +199,20 @@ module join_engine_tb;
     end
   end
 
-  // Reset checks
-  logic rst_n_sampled = 1'b0;
+  // Reset checks. rst_n asserts asynchronously, so the first clk edge after its fall counts as well.
   bit resets_seen = 1'b0;
 
   always @(posedge clk) begin
-    rst_n_sampled <= rst_n;
-    if (resets_seen && !rst_n && !rst_n_sampled) begin
-      if (s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready is high during rst_n");
+    if (resets_seen && rst_n === 1'b0) begin
+      if (s_axis_tready !== 1'b0 && s_axis_tvalid === 1'b1) begin
+        fail("s_axis_tready is high at a clk edge during rst_n, and the offered beat was taken");
+      end else if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is high at a clk edge during rst_n");
       end
-      if (m_axis_tvalid !== 1'b0) begin
-        fail("m_axis_tvalid is high during rst_n");
+      if (m_axis_tvalid !== 1'b0 && m_axis_tready === 1'b1) begin
+        fail("m_axis_tvalid is high at a clk edge during rst_n, and the beat was taken");
+      end else if (m_axis_tvalid !== 1'b0) begin
+        fail("m_axis_tvalid is high at a clk edge during rst_n");
       end
     end
   end
@@ -1183,10 +1185,13 @@ module join_engine_tb;
     end
   endtask
 
-  // Everything on clk is lost at rst_n, so the stream source restarts at a batch boundary
+  // Everything on clk is lost at rst_n, so the stream source restarts at a batch boundary. With
+  // `offer_through_reset` the source keeps its beat offered, and the test stops it after the reset.
+  bit offer_through_reset = 1'b0;
+
   always @(negedge rst_n) begin
     if (resets_seen) begin
-      source_abort = 1'b1;
+      source_abort = !offer_through_reset;
       input_batch_open = 1'b0;
       scoreboard_clear();
       tb_tuples = 0;
@@ -2357,6 +2362,50 @@ module join_engine_tb;
     for (int point = 0; point < 13; point++) begin
       sweep_point(1'b1, (point % 2) ? CLEAR : BIST, point, bist_time);
     end
+
+    // rst_n between two clk edges with a beat offered and records leaving
+    foreach (handshake_reset_phase[i]) begin
+      rst_n_in_handshakes(handshake_reset_phase[i]);
+    end
+  endtask
+
+  real handshake_reset_phase [3] = '{0.15, 0.45, 0.8};
+
+  // rst_n falls `phase` of a cycle after an edge at which a beat of mixed was offered with s_axis_tready high,
+  // and the source keeps the beat offered through the reset
+  task automatic rst_n_in_handshakes(input real phase);
+    string what;
+    longint records_before;
+    realtime start;
+    what = $sformatf("rst_n %0.2f cycles after an edge", phase);
+    load_input("mixed");
+    expect_case("mixed");
+    sink_steady(100);
+    records_before = tb_records;
+    source_start();
+    start = $realtime;
+    forever begin
+      @(posedge clk);
+      #(phase * clk_period_ns);
+      if (tb_records - records_before >= 4 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        break;
+      end
+      if ($realtime - start > 5_000) begin
+        fail($sformatf("%s: no beat was offered with s_axis_tready high once records were leaving", what));
+        break;
+      end
+    end
+
+    offer_through_reset = 1'b1;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    source_abort = 1'b1;
+    offer_through_reset = 1'b0;
+    @(negedge clk);
+    settle_copies();
+    wait_status(ON, ON, 20_000, {what, ": power-up"});
   endtask
 
   task automatic run_registers();
