@@ -141,8 +141,11 @@ module join_engine_tb;
   assign pwr_good = rail_force_low ? 1'b0 : (rail_force_high ? 1'b1 : rail_up);
 
   // A low pulse of pwr_req, however short, switches the rail off one fall lag later
+  realtime request_fell_at = -1.0;
+
   always @(negedge pwr_req) begin
     request_fell = 1'b1;
+    request_fell_at = $realtime;
   end
 
   initial begin
@@ -214,6 +217,12 @@ module join_engine_tb;
       end else if (m_axis_tvalid !== 1'b0) begin
         fail("m_axis_tvalid is high at a clk edge during rst_n");
       end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      fail($sformatf("an APB access of %h (write %0d) completed during presetn", apb_paddr, apb_pwrite));
     end
   end
 
@@ -2517,6 +2526,76 @@ module join_engine_tb;
     apb_read(COMMAND, data);
     if (data != 0) fail($sformatf("COMMAND reads %h after a write", data));
     wait_command_taken("clear in registers");
+
+    // APB writes during presetn, at its minimum length plus one and longer
+    for (int hold = 3; hold <= 8; hold += 5) begin
+      writes_during_presetn(hold);
+    end
+  endtask
+
+  // CTRL writes of 1 back to back through a presetn of `hold` pclk cycles, the first with its setup edge just
+  // before the fall. An access that has waited two cycles is dropped, as a master reset with the block would
+  // drop it. Right after presetn, CTRL is written and read back with no wait state, and the engine, which saw
+  // ENGINE_ON 0 meanwhile, powers down and up again.
+  task automatic writes_during_presetn(input int hold);
+    string what;
+    logic [31:0] data;
+    realtime fell_at;
+    int low;
+    int waited;
+    int writes;
+    what = $sformatf("presetn of %0d pclk cycles", hold);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = CTRL;
+    apb_pwdata = 32'h1;
+    writes = 1;
+    @(posedge pclk);
+    #2;
+    presetn = 1'b0;
+    fell_at = $realtime;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    low = 0;
+    forever begin
+      @(posedge pclk);
+      low++;
+      @(negedge pclk);
+      if (low == hold) begin
+        break;
+      end
+      if (apb_psel && !apb_penable) begin
+        apb_penable = 1'b1;
+        waited = 0;
+      end else if (apb_penable) begin
+        waited++;
+        if (waited == 2) begin
+          apb_penable = 1'b0;
+          apb_psel = writes < 3;
+          writes += int'(apb_psel);
+        end
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    presetn = 1'b1;
+    note($sformatf("%s: %0d CTRL writes were made during it", what, writes));
+
+    // the first cycle after presetn
+    apb_ended_at = $realtime;
+    apb_write(CTRL, 32'h1);
+    apb_read(CTRL, data);
+    if (data != 1) begin
+      fail($sformatf("%s: CTRL reads %h right after it was written 1", what, data));
+    end
+    wait_status(ON, ON, 20_000, {what, ": power-up"});
+    if (request_fell_at < fell_at) begin
+      fail($sformatf("%s: the engine did not power down", what));
+    end
   endtask
 
   // Watchdog
