@@ -1176,9 +1176,43 @@ module join_engine_tb;
         if (m_axis_tlast) begin
           check_batch_end();
         end
+        log_counts();
       end
     end
   end
+
+  // Port counts over the last microseconds, to judge how old a register read is
+  realtime count_time [$];
+  longint count_records [$];
+  longint count_batches [$];
+
+  function automatic void log_counts();
+    count_time.push_back($realtime);
+    count_records.push_back(tb_records);
+    count_batches.push_back(tb_batches);
+    while (count_time.size() > 1 && $realtime - count_time[1] > 3_000) begin
+      void'(count_time.pop_front());
+      void'(count_records.pop_front());
+      void'(count_batches.pop_front());
+    end
+  endfunction
+
+  // Whether the port's record count, or its batch count, read `value` at some time from `from` to `to`
+  function automatic bit count_held(input bit batches, input logic [31:0] value, input realtime from,
+                                    input realtime to);
+    longint count;
+    count = 0;
+    for (int i = 0; i < count_time.size(); i++) begin
+      if (count_time[i] > to) begin
+        break;
+      end
+      if (count_time[i] > from && value == 32'(count)) begin
+        return 1'b1;
+      end
+      count = batches ? count_batches[i] : count_records[i];
+    end
+    return value == 32'(count);
+  endfunction
 
   task automatic wait_results(input realtime timeout_ns, input string what);
     realtime start;
@@ -1206,6 +1240,7 @@ module join_engine_tb;
       tb_tuples = 0;
       tb_records = 0;
       tb_batches = 0;
+      log_counts();
     end
   end
 
@@ -1214,6 +1249,7 @@ module join_engine_tb;
   logic [31:0] apb_captured_data = '0;
   logic apb_captured_error = 1'b0;
   realtime apb_ended_at = -1.0;
+  realtime apb_setup_edge = -1.0;
 
   always @(posedge pclk) begin
     apb_completed <= apb_psel && apb_penable && apb_pready;
@@ -1233,6 +1269,8 @@ module join_engine_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data_in;
+    @(posedge pclk);
+    apb_setup_edge = $realtime;
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
@@ -2531,7 +2569,15 @@ module join_engine_tb;
     for (int hold = 3; hold <= 8; hold += 5) begin
       writes_during_presetn(hold);
     end
+
+    // STATUS and the counters read at once after presetn, in mid-stream and through a drain
+    clear_table("presetn with results leaving");
+    foreach (output_presetn_hold[i]) begin
+      presetn_with_output(output_presetn_hold[i]);
+    end
   endtask
+
+  int output_presetn_hold [4] = '{2, 3, 4, 180};
 
   // CTRL writes of 1 back to back through a presetn of `hold` pclk cycles, the first with its setup edge just
   // before the fall. An access that has waited two cycles is dropped, as a master reset with the block would
@@ -2596,6 +2642,100 @@ module join_engine_tb;
     if (request_fell_at < fell_at) begin
       fail($sformatf("%s: the engine did not power down", what));
     end
+  endtask
+
+  // Each read of STATUS, BATCH_COUNT and RESULT_COUNT must be 0, or show what the ports showed at some time
+  // from 100 ns before its setup edge, and not before `reset_end`, to its access edge
+  function automatic longint count_at(input bit batches, input realtime at);
+    longint count;
+    count = 0;
+    for (int i = 0; i < count_time.size() && count_time[i] <= at; i++) begin
+      count = batches ? count_batches[i] : count_records[i];
+    end
+    return count;
+  endfunction
+
+  string copy_name [3] = '{"STATUS", "BATCH_COUNT", "RESULT_COUNT"};
+  string count_name [3] = '{"", "batches", "records"};
+
+  task automatic read_copies_against_ports(input int rounds, input realtime reset_end, input string what);
+    logic [11:0] address [3] = '{STATUS, BATCH_COUNT, RESULT_COUNT};
+    logic [31:0] value;
+    realtime from;
+    realtime to;
+    int index;
+    for (int read = 0; read < 3 * rounds; read++) begin
+      index = read % 3;
+      apb_read(address[index], value);
+      from = apb_setup_edge - 100.0 > reset_end ? apb_setup_edge - 100.0 : reset_end;
+      to = apb_ended_at - 5.0;
+      if (index == 0) begin
+        if (value != 0 && (value[2] || (value[0] && pwr_req !== 1'b1 && request_fell_at < from))) begin
+          fail($sformatf("%s: STATUS read %h, but pwr_req was low from %0.1f to %0.1f ns", what, value, from, to));
+        end
+      end else if (value != 0 && !count_held(index == 1, value, from, to)) begin
+        fail($sformatf("%s: %s read %0d, but m_axis showed %0d to %0d %s from %0.1f to %0.1f ns", what,
+                       copy_name[index], value, count_at(index == 1, from), count_at(index == 1, to),
+                       count_name[index], from, to));
+      end
+    end
+  endtask
+
+  // A presetn of a few pclk cycles falls while short_batches streams with m_axis_tready high, so that records
+  // and batch ends leave in nearly every cycle, and the engine then powers down and cuts the open batch. A long
+  // one is held for 1.8 us while the power-down that it causes drains small's held results with m_axis_tready
+  // toggling.
+  task automatic presetn_with_output(input int hold);
+    string what;
+    string name;
+    realtime start;
+    longint records_before;
+    bit drain;
+    drain = hold > 100;
+    what = drain ? "through a drain" : "in mid-stream";
+    what = $sformatf("presetn of %0d pclk cycles %s", hold, what);
+    name = drain ? "small" : "short_batches";
+    load_input(name);
+    expect_case(name);
+    if (drain) begin
+      send_with_output_held(what);
+    end else begin
+      sink_steady(100);
+      source_start();
+      start = $realtime;
+      while (batches_seen - case_first_batch < 40 && $realtime - start < 5_000) begin
+        @(negedge clk);
+      end
+    end
+
+    records_before = tb_records;
+    @(negedge pclk);
+    presetn = 1'b0;
+    if (drain) begin
+      sink_bursts(40, 2);
+    end
+    repeat (hold) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_ended_at = $realtime;
+    read_copies_against_ports(4, $realtime, what);
+    if (tb_records == records_before) begin
+      fail($sformatf("%s: no record left during presetn", what));
+    end
+    sink_steady(100);
+
+    wait_status(ON | BUSY, 0, 20_000, {what, ": power-down"});
+    source_abort = 1'b1;
+    @(negedge clk);
+    truncate_case(accepted_batches, input_batch_open);
+    source_discard = input_batch_open;
+    if (input_batch_open) begin
+      source_finish_batch();
+    end
+    power_up(what);
+    wait_source(20_000, {what, ": rest of the cut batch"});
+    wait_results(20_000, what);
+    source_discard = 1'b0;
   endtask
 
   // Watchdog
