@@ -2414,6 +2414,11 @@ module join_engine_tb;
     foreach (handshake_reset_phase[i]) begin
       rst_n_in_handshakes(handshake_reset_phase[i]);
     end
+
+    // COMMAND_PENDING across rst_n, after a finished clear
+    for (int variant = 0; variant < 2; variant++) begin
+      pending_across_rst_n(variant == 1);
+    end
   endtask
 
   real handshake_reset_phase [3] = '{0.15, 0.45, 0.8};
@@ -2453,6 +2458,69 @@ module join_engine_tb;
     @(negedge clk);
     settle_copies();
     wait_status(ON, ON, 20_000, {what, ": power-up"});
+  endtask
+
+  // STATUS is read back to back across an rst_n of four cycles and for 200 ns after it. With `write_command`,
+  // a clear is written in place of the first read whose setup edge is 20 ns or more after rst_n falls. Nothing is
+  // pending before, so the write must complete without pslverr, and the engine, off at that time, drops it.
+  task automatic pending_across_rst_n(input bit write_command);
+    string what;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    bit written;
+    realtime fell_at;
+    realtime rose_at;
+    realtime start;
+    what = write_command ? "clear written after rst_n" : "STATUS across rst_n";
+    clear_table(what);
+    fell_at = -1.0;
+    rose_at = -1.0;
+    written = 1'b0;
+    fork
+      begin
+        #60.3;
+        rst_n = 1'b0;
+        fell_at = $realtime;
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rose_at = $realtime;
+      end
+      begin
+        while (rose_at < 0 || $realtime - rose_at < 200) begin
+          if (write_command && !written && fell_at >= 0 && $realtime + 5.0 - fell_at >= 20) begin
+            apb_transfer(1'b1, COMMAND, CLEAR, unused, error);
+            written = 1'b1;
+            if (error) begin
+              fail($sformatf("%s: the COMMAND write %0.1f ns after rst_n fell gave pslverr", what,
+                             apb_setup_edge - fell_at));
+            end
+          end else begin
+            read_status(status);
+            if (status[6] && !written) begin
+              fail($sformatf("%s: STATUS reads %h %0.1f ns after rst_n fell, with no command written", what,
+                             status, apb_setup_edge - fell_at));
+            end
+          end
+        end
+      end
+    join
+
+    // no command starts once the engine is on again, and the table is not cleared under small
+    settle_copies();
+    wait_status(ON, ON, 20_000, {what, ": power-up"});
+    start = $realtime;
+    while ($realtime - start < 1_000) begin
+      read_status(status);
+      if ((status & (BUSY | COMMAND_PENDING)) != 0) begin
+        fail($sformatf("%s: a command ran after the engine came back on, STATUS %h", what, status));
+        break;
+      end
+    end
+    if (write_command) begin
+      run_case("small");
+    end
   endtask
 
   task automatic run_registers();
