@@ -2015,6 +2015,81 @@ module join_engine_tb;
     clear_fault("fault during a BIST");
     power_up("after a fault during a BIST");
     run_case("small");
+
+    // pwr_good lost in a power-down drain, with the fault cleared by ENGINE_ON 0 and then by presetn
+    for (int variant = 0; variant < 2; variant++) begin
+      fault_in_drain(variant == 1);
+    end
+  endtask
+
+  // FAULT is held until ENGINE_ON is written 0 after the fault, or presetn, and the engine stays off until then
+  task automatic fault_in_drain(input bit use_presetn);
+    string what;
+    realtime fell_at;
+    realtime start;
+    bit offered;
+    longint beats_before;
+    what = use_presetn ? "fault in a drain, cleared by presetn" : "fault in a drain";
+    load_input("small");
+    expect_case("small");
+    send_with_output_held(what);
+    apb_write(CTRL, 32'h0);
+    #200;
+    if (pwr_req !== 1'b1) begin
+      fail($sformatf("%s: pwr_req fell while results were still held", what));
+    end
+
+    output_lossy = 1'b1;
+    rail_force_low = 1'b1;
+    fell_at = $realtime;
+    repeat (FAULT_CLOSE_CYCLES) @(negedge clk);
+    if (pwr_req !== 1'b0) begin
+      fail($sformatf("%s: pwr_req is still high %0d cycles after pwr_good fell", what, FAULT_CLOSE_CYCLES));
+    end
+
+    // a beat offered up to six cycles after the fall may still leave, and nothing after it
+    @(negedge clk);
+    offered = m_axis_tvalid;
+    beats_before = output_beats;
+
+    // FAULT at 300 ns and 2 us, and after ENGINE_ON 1, which must not power up
+    for (int check = 0; check < 3; check++) begin
+      if (check < 2) begin
+        #(fell_at + (check == 0 ? 300 : 2_000) - $realtime);
+      end
+      expect_status(FAULT | ON, FAULT, $sformatf("%s: %0.0f ns after pwr_good fell", what, $realtime - fell_at));
+      if (check == 0) begin
+        sink_ready_percent = 100;
+        repeat (200) @(negedge clk);
+        if (output_beats - beats_before > (offered ? 1 : 0)) begin
+          fail($sformatf("%s: %0d output beats were sent after the rail fell", what, output_beats - beats_before));
+        end
+        scoreboard_clear();
+        output_lossy = 1'b0;
+        rail_force_low = 1'b0;
+      end else if (check == 1) begin
+        apb_write(CTRL, 32'h1);
+        start = $realtime;
+        while ($realtime - start < 3_000) begin
+          @(negedge clk);
+          if (pwr_req !== 1'b0) begin
+            fail($sformatf("%s: pwr_req rose on ENGINE_ON 1 with FAULT set", what));
+            break;
+          end
+        end
+      end
+    end
+
+    if (use_presetn) begin
+      @(negedge pclk);
+      pulse_presetn(2);
+    end else begin
+      apb_write(CTRL, 32'h0);
+    end
+    settle_copies();
+    expect_status(FAULT, 0, {what, ": after ", use_presetn ? "presetn" : "ENGINE_ON 0"});
+    power_up(what);
+    run_case("small");
   endtask
 
   // Poll STATUS until the engine is off, noting whether BIST_DONE was seen clear on the way
