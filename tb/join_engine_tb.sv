@@ -459,6 +459,15 @@ module join_engine_tb;
     source_busy = 1'b1;
   endtask
 
+  // Send lines `from` to `to` - 1 of the loaded input, keeping the beat counts of the last start
+  task automatic source_resume(input int from, input int to, input int gap_percent = 0);
+    wait_source_idle();
+    source_next = from;
+    source_end = to;
+    source_gap_percent = gap_percent;
+    source_busy = 1'b1;
+  endtask
+
   task automatic wait_source_idle();
     while (source_busy) begin
       @(negedge clk);
@@ -496,6 +505,39 @@ module join_engine_tb;
       end
     end
     return -1;
+  endfunction
+
+  // Move the loaded case back by `beats` lines, leaving empty beats in front of it
+  function automatic void make_room(input int beats);
+    for (int i = in_count; i >= 0; i--) begin
+      in_lines[i + beats] = in_lines[i];
+    end
+    for (int i = 0; i < beats; i++) begin
+      in_lines[i] = '0;
+    end
+    in_count += beats;
+  endfunction
+
+  // A batch of full beats of builds in front of the loaded case, each of a key that the case probes, so that
+  // any of them joined in error shows as an extra record
+  function automatic void prepend_probed_builds(input int beats);
+    logic [63:0] keys [$];
+    for (int i = 0; i < in_count; i++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (in_lines[i][512 + lane] && in_lines[i][128 * lane + 112]) begin
+          keys.push_back(in_lines[i][128 * lane +: 64]);
+        end
+      end
+    end
+    make_room(beats);
+    for (int i = 0; i < beats; i++) begin
+      in_lines[i][516] = i == beats - 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        in_lines[i][512 + lane] = 1'b1;
+        in_lines[i][128 * lane +: 128] = {16'h0000, 16'($urandom()), 32'($urandom()),
+                                          keys[$urandom_range(keys.size() - 1)]};
+      end
+    end
   endfunction
 
   // The beats at the start of the loaded case that hold builds only
@@ -1871,6 +1913,10 @@ module join_engine_tb;
   // two cycles apart.
   int power_up_fall_cycles [12] = '{2, 16, 30, 32, 34, 36, 38, 40, 42, 44, 60, 150};
 
+  // Rail falls in clk cycles from the edge that can take batch A's first beat. The input closes within five
+  // cycles of a fall, so these make each beat of A in turn the last one taken, at several phases.
+  real batch_fall_offset [12] = '{-5.1, -4.45, -3.8, -3.15, -2.5, -1.85, -1.2, -0.55, 0.1, 0.75, 1.4, 2.05};
+
   task automatic drop_rail(input string what);
     output_lossy = 1'b1;
     rail_force_low = 1'b1;
@@ -2016,10 +2062,90 @@ module join_engine_tb;
     power_up("after a fault during a BIST");
     run_case("small");
 
+    // pwr_good lost around the beats of a four-beat batch
+    foreach (batch_fall_offset[i]) begin
+      fault_against_batch(batch_fall_offset[i] * clk_period_ns);
+    end
+
     // pwr_good lost in a power-down drain, with the fault cleared by ENGINE_ON 0 and then by presetn
     for (int variant = 0; variant < 2; variant++) begin
       fault_in_drain(variant == 1);
     end
+  endtask
+
+  // Batch A is four beats of builds at one beat a cycle with nothing behind it, and the rail falls `offset` ns
+  // from the edge that can take its first beat. After the fault is cleared and the engine is on again, the
+  // rest of A is sent, if A was cut, and then small. A was cut when some but not all of its beats were taken,
+  // and only then may a close beat come and the rest of A be discarded. A's builds are of keys that small
+  // probes, so a beat of A joined in error shows in small's records.
+  task automatic fault_against_batch(input realtime offset);
+    string what;
+    int small_tuples;
+    int taken;
+    bit cut;
+    logic [31:0] value;
+    longint count_before;
+    what = $sformatf("fault %0.1f ns from batch A", offset);
+    load_input("small");
+    small_tuples = in_tuples;
+    prepend_probed_builds(4);
+    sink_steady(100);
+    scoreboard_clear();
+    batches_expected = 1;
+    output_lossy = 1'b1;
+
+    @(posedge clk);
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        source_start(4);
+      end
+      begin
+        #(9 * clk_period_ns + offset);
+        rail_force_low = 1'b1;
+      end
+    join
+    repeat (FAULT_CLOSE_CYCLES + 10) @(negedge clk);
+    if (pwr_req !== 1'b0) begin
+      fail($sformatf("%s: pwr_req is still high after the fault", what));
+    end
+    taken = accepted_beats;
+    cut = taken > 0 && taken < 4;
+    source_abort = 1'b1;
+    @(negedge clk);
+    note($sformatf("%s: %0d of the four beats of A were taken", what, taken));
+
+    // A's m_axis_tlast may have left before the fault only if its tlast beat was taken
+    repeat (200) @(negedge clk);
+    if (taken < 4 && batches_seen != 0) begin
+      fail($sformatf("%s: an m_axis_tlast left for A, of which only %0d beats were taken", what, taken));
+    end
+    scoreboard_clear();
+
+    // The regulator model drops its own rail 500 ns after pwr_req falls, so pwr_good is held low until then
+    #300;
+    rail_force_low = 1'b0;
+    output_lossy = 1'b0;
+    apb_write(CTRL, 32'h0);
+    wait_status(FAULT, 0, 2_000, {what, ": cleared by ENGINE_ON 0"});
+    apb_read(TUPLE_COUNT, value);
+    count_before = value;
+
+    if (cut) begin
+      expect_close_beat();
+    end
+    expect_case("small");
+    power_up(what);
+    source_resume(cut ? taken : 4, in_count);
+    wait_source(5_000, what);
+    wait_results(5_000, what);
+    settle_copies();
+    apb_read(TUPLE_COUNT, value);
+    if (longint'(value) - count_before != small_tuples) begin
+      fail($sformatf("%s: TUPLE_COUNT grew by %0d over the rest of A and small, expected %0d", what,
+                     longint'(value) - count_before, small_tuples));
+    end
+    expect_status(CUT | FAULT | ON, ON, what);
   endtask
 
   // FAULT is held until ENGINE_ON is written 0 after the fault, or presetn, and the engine stays off until then
