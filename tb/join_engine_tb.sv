@@ -363,6 +363,8 @@ module join_engine_tb;
   int source_next = 0;
   int source_end = 0;
   int source_gap_percent = 0;
+  int source_gap_longest = 0;
+  int source_gap_run = 0;
   logic s_fired = 1'b0;
 
   always @(negedge clk) begin
@@ -379,12 +381,15 @@ module join_engine_tb;
       end else if (source_next >= source_end) begin
         s_axis_tvalid = 1'b0;
         source_busy = 1'b0;
-      end else if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent) begin
+      end else if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent
+                   && (source_gap_longest == 0 || source_gap_run < source_gap_longest)) begin
+        source_gap_run++;
         s_axis_tvalid = 1'b0;
         s_axis_tdata = {16{$urandom()}};
         s_axis_tkeep = {$urandom(), $urandom()};
         s_axis_tlast = 1'($urandom());
       end else begin
+        source_gap_run = 0;
         s_axis_tvalid = 1'b1;
         s_axis_tdata = in_lines[source_next][511:0];
         s_axis_tlast = in_lines[source_next][516];
@@ -537,6 +542,29 @@ module join_engine_tb;
         in_lines[i][128 * lane +: 128] = {16'h0000, 16'($urandom()), 32'($urandom()),
                                           keys[$urandom_range(keys.size() - 1)]};
       end
+    end
+  endfunction
+
+  // A batch in front of the loaded case whose beats each hold a build and a probe of one new key, in lanes 0
+  // and 1, so that every beat that is joined gives one record
+  localparam int PAIR_BEATS = 64;
+  logic [127:0] pair_record [PAIR_BEATS];
+
+  function automatic void prepend_pair_beats();
+    make_room(PAIR_BEATS);
+    for (int i = 0; i < PAIR_BEATS; i++) begin
+      logic [63:0] key;
+      logic [31:0] hash;
+      logic [127:0] build;
+      logic [127:0] probe;
+      key = {$urandom(), $urandom()};
+      hash = key_hash(key);
+      build = {16'h0000, 16'($urandom()), 32'($urandom()), key};
+      probe = {15'($urandom()), 1'b1, 16'($urandom()), 32'($urandom()), key};
+      in_lines[i][516] = i == PAIR_BEATS - 1;
+      in_lines[i][513:512] = 2'b11;
+      in_lines[i][255:0] = {probe, build};
+      pair_record[i] = {probe[127:112], hash[15:3], hash[2:0], build[111:64], probe[111:64]};
     end
   endfunction
 
@@ -2365,6 +2393,86 @@ module join_engine_tb;
     end
     run_case("small");
     check_counters("commands");
+
+    // a clear at four pclk phases, and a power cycle at two, while the rest of a cut batch is discarded
+    for (int point = 0; point < 6; point++) begin
+      command_during_discard(point >= 4, point >= 4 ? 5.0 * (point - 4) : 2.5 * point);
+    end
+    check_counters("commands after the discards");
+  endtask
+
+  // A batch of PAIR_BEATS beats is cut by a power-down after two beats. After the power-up its close beat
+  // leaves and the rest is offered at one beat every one to three cycles, all to be discarded. `delay` ns
+  // after s_axis_tready rises a clear is written, or ENGINE_ON 0 and, once off, 1 again. Every beat of the
+  // rest must still be discarded, and small behind it joined from an empty table.
+  task automatic command_during_discard(input bit power_cycle, input realtime delay);
+    string what;
+    string action;
+    int small_tuples;
+    logic [31:0] value;
+    longint count_before;
+    longint longest;
+    realtime start;
+    action = power_cycle ? "ENGINE_ON 0" : "clear";
+    what = $sformatf("%s %0.1f ns into a discard", action, delay);
+    load_input("small");
+    small_tuples = in_tuples;
+    prepend_pair_beats();
+    if (scoreboard_done()) begin
+      scoreboard_clear();
+    end
+    expect_record(pair_record[0], batches_expected);
+    expect_record(pair_record[1], batches_expected);
+    expect_close_beat();
+    expect_case("small");
+    sink_steady(100);
+    source_start(2);
+    wait_source(5_000, what);
+    power_down(what);
+    expect_status(CUT, CUT, {what, ": batch cut by the power-down"});
+    apb_read(TUPLE_COUNT, value);
+    count_before = value;
+
+    // the rest waits at the input through the power-up
+    source_discard = 1'b1;
+    source_gap_longest = 2;
+    source_resume(2, PAIR_BEATS, 50);
+    apb_write(CTRL, 32'h1);
+    start = $realtime;
+    while (s_axis_tready !== 1'b1 && $realtime - start < 20_000) begin
+      @(negedge clk);
+    end
+    #(delay);
+    if (power_cycle) begin
+      apb_write(CTRL, 32'h0);
+      wait_status(ON | BUSY, 0, 20_000, {what, ": power-down"});
+      apb_write(CTRL, 32'h1);
+    end else begin
+      apb_write(COMMAND, CLEAR);
+    end
+    wait_source(30_000, {what, ": rest of the cut batch"});
+    source_discard = 1'b0;
+    source_gap_longest = 0;
+    longest = 0;
+    for (int i = 3; i < PAIR_BEATS; i++) begin
+      if (beat_accept_cycle[i] - beat_accept_cycle[i - 1] > longest) begin
+        longest = beat_accept_cycle[i] - beat_accept_cycle[i - 1];
+      end
+    end
+    if (longest < 20) begin
+      fail($sformatf("%s: the input never stopped during the discard, so the command missed it", what));
+    end
+
+    source_resume(PAIR_BEATS, in_count);
+    wait_source(20_000, {what, ": small"});
+    wait_results(20_000, what);
+    settle_copies();
+    apb_read(TUPLE_COUNT, value);
+    if (longint'(value) - count_before != small_tuples) begin
+      fail($sformatf("%s: TUPLE_COUNT grew by %0d over the discarded beats and small, expected %0d", what,
+                     longint'(value) - count_before, small_tuples));
+    end
+    expect_status(CUT | BUSY | ON, ON, what);
   endtask
 
   // BIST against the memory models' stuck read bit: every directory macro fails in the first window and every
