@@ -1418,8 +1418,14 @@ reason = "the regulator's power-good, asynchronous to clk, through a two-flop sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_command_crossing.acknowledge", "u_control.u_command_crossing.request", "u_control.u_register_file.engine_on", "u_control.u_status_crossing.seen", "u_control.u_status_crossing.toggle"]
-reason = "the engine_on level and the toggles and acknowledges of the command and status handshakes, each through a two-flop synchroniser"
+from = ["u_control.u_command_crossing.acknowledge", "u_control.u_command_crossing.request", "u_control.u_register_file.engine_on", "u_control.u_register_file.engine_off_toggle", "u_control.u_status_crossing.seen", "u_control.u_status_crossing.toggle"]
+reason = "the engine_on level, the toggle of ENGINE_ON writes of 0, and the toggles and acknowledges of the command and status handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_control.u_register_file.apb_pready", "u_control.u_register_file.apb_pslverr"]
+reason = "presetn clears the two APB response flops at once, so that no access completes in reset. It ends on a pclk edge, so they release as synchronous flops do, and the first access after it completes with no wait state"
 
 [[crossing]]
 scheme = "reset"
@@ -1430,8 +1436,8 @@ reason = "presetn is asserted asynchronously and released through its own synchr
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_control.u_clk_reset.first_stage", "u_control.u_clk_reset.reset_out_n", "u_control.u_rst_to_pclk.u_reset_sync.first_stage", "u_control.u_rst_to_pclk.u_reset_sync.reset_out_n"]
-reason = "rst_n is asserted asynchronously and released through its own synchroniser in clk and a second one in pclk"
+to = ["u_control.u_clk_reset.first_stage", "u_control.u_clk_reset.reset_out_n", "u_control.u_port_reset.first_stage", "u_control.u_port_reset.reset_out_n", "u_control.u_rst_to_pclk.u_reset_sync.first_stage", "u_control.u_rst_to_pclk.u_reset_sync.reset_out_n"]
+reason = "rst_n is asserted asynchronously and released through two synchronisers in clk (the second one for the stream handshake flops alone) and a third one in pclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -51,7 +51,9 @@ module command_crossing (
     end
   end
 
-  assign command_pending = (request != acknowledge_sync) && !request_resync;
+  // The mask falls as soon as either reset arrives, before the request toggle is
+  // cleared, so a cleared acknowledge never shows as a pending command.
+  assign command_pending = (request != acknowledge_sync) && !request_resync && pclk_mask_n;
 
   sync_level u_acknowledge_sync (
     .clk     (pclk),

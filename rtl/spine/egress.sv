@@ -7,6 +7,7 @@
 module egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_reset_n,
   input  logic         scan_en,
   input  logic         partition_reset_n,
 
@@ -145,13 +146,22 @@ module egress (
   // Output register, kept through a link reset until the beat is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tkeep <= '0;
     end else if (slot_free) begin
-      m_axis_tvalid <= link_active && (send_close || send_last || send_records);
       m_axis_tlast <= send_close || send_last;
       m_axis_tkeep <= {{16{takeable[1]}}, {16{takeable[0]}}};
+    end
+  end
+
+  // tvalid is cleared as soon as rst_n falls, so no beat moves in reset
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (slot_free) begin
+      m_axis_tvalid <= link_active && (send_close || send_last || send_records);
     end
   end
 

@@ -6,6 +6,7 @@ module engine_control (
   input  logic        presetn,
   input  logic        scan_mode,
   output logic        clk_rst_n,
+  output logic        port_rst_n,
 
   // APB
   input  logic        apb_psel,
@@ -55,6 +56,10 @@ module engine_control (
 
   logic                 engine_on;
   logic                 engine_on_clk;
+  logic                 engine_off_toggle;
+  logic                 engine_off_clk;
+  logic                 engine_off_seen;
+  logic                 fault_clear;
   logic                 power_good_clk;
   logic                 command_write;
   logic                 command_write_bist;
@@ -77,6 +82,14 @@ module engine_control (
     .clk        (clk),
     .reset_in_n (rst_n),
     .reset_out_n(clk_rst_n)
+  );
+
+  // A copy of the clk reset for the two stream handshake flops alone, so that
+  // its assertion reaches them through two cells rather than the whole reset tree
+  reset_sync u_port_reset (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .reset_out_n(port_rst_n)
   );
 
   reset_sync u_pclk_reset (
@@ -112,10 +125,25 @@ module engine_control (
     .data_out(power_good_clk)
   );
 
+  sync_level u_engine_off_sync (
+    .clk     (clk),
+    .data_in (engine_off_toggle),
+    .data_out(engine_off_clk)
+  );
+
+  // FAULT clears on a write of ENGINE_ON = 0 and on presetn. The edge flop has no
+  // reset, so a reset never makes a stale toggle look like a new write.
+  always_ff @(posedge clk) begin
+    engine_off_seen <= engine_off_clk;
+  end
+
+  assign fault_clear = engine_off_clk != engine_off_seen || !presetn_clk_reset_n;
+
   // Register file
   register_file u_register_file (
     .pclk              (pclk),
     .reset_n           (pclk_rst_n),
+    .access_reset_n    (presetn),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -125,6 +153,7 @@ module engine_control (
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .engine_on         (engine_on),
+    .engine_off_toggle (engine_off_toggle),
     .command_write     (command_write),
     .command_write_bist(command_write_bist),
     .command_pending   (command_pending),
@@ -156,7 +185,7 @@ module engine_control (
     .WIDTH(COPY_BITS)
   ) u_status_crossing (
     .clk         (clk),
-    .clk_reset_n (clk_rst_n),
+    .clk_reset_n (clk_rst_n && presetn_clk_reset_n),
     .status_in   (copy_clk),
     .pclk        (pclk),
     .pclk_reset_n(pclk_rst_n && rst_pclk_reset_n),
@@ -169,6 +198,7 @@ module engine_control (
     .clk                  (clk),
     .reset_n              (clk_rst_n),
     .engine_on            (engine_on_clk),
+    .fault_clear          (fault_clear),
     .power_good           (power_good_clk),
     .command_valid        (command_valid),
     .command_bist         (command_bist),

@@ -3,9 +3,12 @@
 // takes the beat that arrives while the head is held, so s_axis_tready is a flop.
 // Beats are dropped here while discard is set, up to and including the next tlast
 // beat, and the batch-open flag follows every accepted beat, dropped or kept.
+// The ready flop is cleared as soon as rst_n falls and gated with
+// input_enable, so no beat moves in reset or once the sequencer has left ON.
 module ingress_buffer (
   input  logic                                            clk,
   input  logic                                            rst_n,
+  input  logic                                            port_reset_n,
   input  logic                                            scan_en,
   input  logic                                            partition_reset_n,
 
@@ -46,6 +49,7 @@ module ingress_buffer (
   logic [LANES-1:0]     skid_lanes;
   logic                 skid_last;
 
+  logic                 ready;
   logic                 pop;
   logic                 head_free;
   logic                 skid_load;
@@ -102,15 +106,26 @@ module ingress_buffer (
     if (flush) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      s_axis_tready <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= skid_valid || write;
       end
       skid_valid <= skid_valid_next;
-      s_axis_tready <= input_enable && !skid_valid_next;
     end
   end
+
+  // Ready
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      ready <= 1'b0;
+    end else if (flush) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= input_enable && !skid_valid_next;
+    end
+  end
+
+  assign s_axis_tready = ready && input_enable;
 
   // The head register loads whenever it is free, so its gate sees flops only
   clock_gate u_head_gate (

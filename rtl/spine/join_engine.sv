@@ -41,6 +41,7 @@ module join_engine (
   logic         engine_clk;
   logic         apb_clk;
   logic         clk_rst_n;
+  logic         port_rst_n;
 
   // Control outputs
   logic         partition_clamp;
@@ -150,6 +151,7 @@ module join_engine (
     .presetn               (presetn),
     .scan_mode             (scan_mode),
     .clk_rst_n             (clk_rst_n),
+    .port_rst_n            (port_rst_n),
     .apb_psel              (apb_psel),
     .apb_penable           (apb_penable),
     .apb_pwrite            (apb_pwrite),
@@ -184,6 +186,7 @@ module join_engine (
   ingress_buffer u_ingress (
     .clk              (engine_clk),
     .rst_n            (clk_rst_n),
+    .port_reset_n     (port_rst_n),
     .scan_en          (scan_en),
     .partition_reset_n(partition_reset_n),
     .input_enable     (input_enable),
@@ -335,6 +338,7 @@ module join_engine (
   egress u_egress (
     .clk              (engine_clk),
     .rst_n            (clk_rst_n),
+    .port_reset_n     (port_rst_n),
     .scan_en          (scan_en),
     .partition_reset_n(partition_reset_n),
     .close_batch      (close_batch),

@@ -5,12 +5,14 @@
 // time has passed, and it powers down only after the datapath has drained.
 // Clear and BIST run between two accepted beats with the input held, while a
 // fall of pwr_good with the rail up skips the drain and closes the clamps at once.
+// FAULT is held until ENGINE_ON is written 0 after it, which fault_clear marks.
 module power_sequencer (
   input  logic       clk,
   input  logic       reset_n,
 
   // Requests
   input  logic       engine_on,
+  input  logic       fault_clear,
   input  logic       power_good,
   input  logic       command_valid,
   input  logic       command_bist,
@@ -91,7 +93,7 @@ module power_sequencer (
   logic       done_all;
   logic [7:0] done_seen_low;
   logic       command_complete;
-  logic       leaving_on;
+  logic       cut_decision;
 
   logic       fault;
   logic       cut;
@@ -232,15 +234,17 @@ module power_sequencer (
   assign command_start = state == COMMAND_DRAIN && state_next == COMMAND_WAIT;
   assign command_taken = command_valid && ((state == ON && state_next == COMMAND_DRAIN) || !on_now);
 
-  // Cut batch
-  assign leaving_on = on_now && state_next == CLAMP;
+  // Cut batch. A beat taken at the edge that leaves ON reaches batch_open and
+  // discard_done one cycle later, so the batch is judged in CLAMP, with the input
+  // closed, and a discard that ended at that edge still clears CUT.
+  assign cut_decision = state == CLAMP;
 
   always_comb begin
     cut_next = cut;
-    if (discard && discard_done) begin
+    if (discard_done) begin
       cut_next = 1'b0;
     end
-    if (leaving_on && batch_open && !cut) begin
+    if (cut_decision && batch_open && !cut) begin
       cut_next = 1'b1;
     end
   end
@@ -303,13 +307,13 @@ module power_sequencer (
     end else begin
       if (rail_lost) begin
         fault <= 1'b1;
-      end else if (!engine_on) begin
+      end else if (fault_clear) begin
         fault <= 1'b0;
       end
 
       cut <= cut_next;
 
-      if (leaving_on && batch_open && !cut) begin
+      if (cut_decision && batch_open && !cut) begin
         close_needed <= 1'b1;
       end else if (state == PARTITION_CLEAR && state_next == ON) begin
         close_needed <= 1'b0;

@@ -1,13 +1,16 @@
 // APB register file on pclk
 //
 // The response is decoded in the setup phase and registered, so pready, pslverr
-// and prdata come from flops and every access completes with no wait state. The
-// response flops and the CTRL write stage have no reset, so an access that
-// starts as presetn rises, while the synchroniser still holds the registers for
-// two more edges, completes normally and its write lands after the release.
+// and prdata come from flops and every access completes with no wait state.
+// pready and pslverr are cleared straight from the presetn pin, so no access
+// completes in reset, and released with it. The CTRL write stage has no reset,
+// so an access that starts as presetn rises, while the synchroniser still holds
+// the registers for two more edges, completes normally and its write lands after
+// the release.
 module register_file (
   input  logic        pclk,
   input  logic        reset_n,
+  input  logic        access_reset_n,
 
   // APB
   input  logic        apb_psel,
@@ -23,6 +26,7 @@ module register_file (
 
   // CTRL and COMMAND
   output logic        engine_on,
+  output logic        engine_off_toggle,
   output logic        command_write,
   output logic        command_write_bist,
   input  logic        command_pending,
@@ -102,10 +106,19 @@ module register_file (
     endcase
   end
 
-  // Response, reloaded every cycle
+  // Response, reloaded every cycle. presetn ends on a pclk edge, so these two
+  // flops release as synchronous ones would.
+  always_ff @(posedge pclk or negedge access_reset_n) begin
+    if (!access_reset_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pready <= respond;
+      apb_pslverr <= respond && error;
+    end
+  end
+
   always_ff @(posedge pclk) begin
-    apb_pready <= respond;
-    apb_pslverr <= respond && error;
     apb_prdata <= (respond && !apb_pwrite && !error) ? read_value : 32'd0;
   end
 
@@ -124,6 +137,15 @@ module register_file (
   end
 
   assign engine_on_read = ctrl_write ? ctrl_write_value : engine_on;
+
+  // Every write of ENGINE_ON = 0 flips this toggle, which clears FAULT on clk
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      engine_off_toggle <= 1'b0;
+    end else if (ctrl_write && !ctrl_write_value) begin
+      engine_off_toggle <= !engine_off_toggle;
+    end
+  end
 
   // COMMAND, with CLEAR taking precedence when both bits are written
   assign command_write = write_done && word == COMMAND_WORD && apb_pwdata[1:0] != 2'b00;
