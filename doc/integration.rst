@@ -90,19 +90,21 @@ Pin                    Dir    Width  Use
 ``tuple_valid``        in     4      one bit a lane
 ``tuple_marker``       in     1      batch marker
 ``tuple_data``         in     512    the four lanes of the beat
-``tuple_hash``         in     68     17 hash bits a lane
+``tuple_hash``         in     68     ``hash[19:3]`` of lane ``i`` in bits ``17i+16:17i``
 ``tuple_credit``       out    1      ingress queue entry freed
-``result_valid``       out    1      result record valid
-``result_marker``      out    1      batch marker behind the partition's last result
+``result_valid``       out    1      result record or marker valid
+``result_marker``      out    1      batch marker behind the partition's last result, a token of its own with data 0
 ``result_data``        out    128    result record, bits 98:96 left at zero for the station
 ``result_credit``      in     1      station result buffer entry freed
-``ctrl_clear``         in     1      start a clear
-``ctrl_bist_start``    in     1      start the memory BIST
-``status_*``           out    5      idle, BIST done, BIST fail, overflow, clear done
+``ctrl_clear``         in     1      start a clear, a one-cycle pulse
+``ctrl_bist_start``    in     1      start the memory BIST, a one-cycle pulse
+``status_*``           out    5      idle, BIST done, BIST fail, overflow, clear done, all levels
 ``scan_en``            in     1      shift enable, also the clock gates' test enable
 ``scan_in``            in     2      chain inputs
 ``scan_out``           out    2      chain outputs
 =====================  =====  =====  ==========================================================
+
+The ingress queue has 16 entries, and a tuple or a marker takes one. The station holds 4 result credits, and a record or a marker takes one. Both counts start full after the partition reset, and no credit is returned for an entry from before the reset. ``status_clear_done`` and ``status_bist_done`` are low while their operation runs, and ``status_bist_done`` is 1 after reset. ``status_idle`` is 1 when nothing is in flight, and ``ctrl_clear`` and ``ctrl_bist_start`` are given only while it is 1.
 
 Layers
 ^^^^^^
@@ -195,7 +197,7 @@ Power sequence
      - no limit set by the engine
    * - ``pwr_good`` rises
      - waits for the rail to settle
-     - 32 cycles (32 ns)
+     - 32 cycles (32 ns) from the third ``clk`` edge after the rise
    * - no change
      - partition clocks on, partition reset held
      - 8 cycles (8 ns)
@@ -204,7 +206,7 @@ Power sequence
      - 160 cycles (160 ns)
    * - ``s_axis_tready`` may rise
      - clamps open, ``STATUS.ON`` set
-     - about 200 cycles (200 ns) after ``pwr_good`` rose
+     - ``ON`` at the 203rd ``clk`` edge after ``pwr_good`` rose, ``s_axis_tready`` from the 204th
    * - ``ENGINE_ON`` written 0
      - input closed, engine drained
      - until every record has left, which needs ``m_axis_tready``
@@ -215,7 +217,7 @@ Power sequence
      - partition reset asserted
      - the regulator may remove the rail from here on
 
-A fall of ``pwr_good`` while ``pwr_req`` is high and the rail has been seen up is a fault. The clamps close and the partition clocks stop within three ``clk`` cycles of the fall, with no drain, and ``STATUS.FAULT`` holds the engine off until ``ENGINE_ON`` is written 0 and then 1. A regulator that loses the rail faster than that lets partition outputs reach the spine unclamped for those cycles, and that case has not been simulated. ``pwr_good`` must also be free of glitches, because any low level that the synchroniser catches while the engine is on counts as a fault.
+A fall of ``pwr_good`` while ``pwr_req`` is high and the rail has been seen up is a fault. The clamps close and the partition clocks stop within three ``clk`` cycles of the fall, with no drain, and ``STATUS.FAULT`` holds the engine off until ``ENGINE_ON`` is written 0 and then 1. This holds for a fall during a power-down's drain as well, where ``ENGINE_ON`` already reads 0 and must be written 0 again. ``presetn`` also clears ``FAULT``. A regulator that loses the rail faster than that lets partition outputs reach the spine unclamped for those cycles, and that case has not been simulated. ``pwr_good`` must also be free of glitches, because any low level that the synchroniser catches while the engine is on counts as a fault.
 
 In scan mode ``pwr_req`` is forced high, and ``VDD_JN`` must already be up when ``scan_mode`` rises.
 
@@ -277,7 +279,7 @@ Reset        Minimum length               Effect alone
 ``presetn``  2 ``pclk`` cycles (20 ns)    the register file resets, so ``ENGINE_ON`` is 0 and the engine powers down
 ===========  ===========================  ==========================================================
 
-Both are asserted low, asynchronously, and end synchronously to their own clock through a reset synchroniser. The datapath flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clock of each domain must run while its reset is held. The SDC bounds the wire from each reset pin to its synchroniser at 1 ns and has no hold check on it. After ``rst_n`` ends, ``s_axis_tready`` stays low at least until a power-up completes. Because ``rst_n`` clears the record of a cut batch, a stream source that is not reset with the engine must restart at a batch boundary. The partitions' own reset is driven by the sequencer and has no pin.
+Both are asserted low, asynchronously, and end synchronously to their own clock through a reset synchroniser. The datapath flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clock of each domain must run while its reset is held. Four handshake flops clear at once instead, so that nothing moves in reset: those of ``s_axis_tready`` and ``m_axis_tvalid`` through a reset synchroniser of their own on ``rst_n``, and those of ``apb_pready`` and ``apb_pslverr`` straight from ``presetn``. They are left out of the scan chains. The SDC gives the wire from ``presetn`` through them to the APB outputs a ``pclk`` period less the output budget. The SDC bounds the wire from each reset pin to its synchroniser at 1 ns and has no hold check on it. After ``rst_n`` ends, ``s_axis_tready`` stays low at least until a power-up completes. Because ``rst_n`` clears the record of a cut batch, a stream source that is not reset with the engine must restart at a batch boundary. The partitions' own reset is driven by the sequencer and has no pin.
 
 Port budgets
 ------------

@@ -89,7 +89,7 @@ The engine keeps one hash table, split over eight partitions, from power-up or t
 Batches
 -------
 
-A batch is the run of beats up to and including a beat with ``s_axis_tlast`` high. For each batch the engine sends exactly one output beat with ``m_axis_tlast`` high. Every record of the batch's probes is sent before or in that beat, and no record of a later batch is sent before or in it. A batch with no match gives a single beat with ``m_axis_tlast`` high and no records.
+A batch is the run of beats up to and including a beat with ``s_axis_tlast`` high. For each batch the engine sends exactly one output beat with ``m_axis_tlast`` high. Every record of the batch's probes is sent before or in that beat, and no record of a later batch is sent before or in it. A batch with no match gives a single beat with ``m_axis_tlast`` high and no records. A fault loses the ``m_axis_tlast`` beat of every batch whose ``s_axis_tlast`` beat had been accepted and whose ``m_axis_tlast`` beat had not been offered, together with the rest of its records.
 
 The output stream is not otherwise aligned to the input. Beats without ``m_axis_tlast`` carry one or two records, never none.
 
@@ -101,7 +101,7 @@ With ``m_axis_tready`` held high and the engine on, the engine accepts four tupl
 Registers
 ---------
 
-The register file is on ``pclk``. Every access completes with no wait state. An access to an address that is not listed, or a write to a read-only register, completes with ``apb_pslverr`` high, changes nothing and reads 0.
+The register file is on ``pclk``. Every access outside ``presetn`` completes with no wait state. An access to an address that is not listed, or a write to a read-only register, completes with ``apb_pslverr`` high, changes nothing and reads 0.
 
 =======  ================  ======  ===========================================================
 Offset   Name              Access  Contents
@@ -114,6 +114,8 @@ Offset   Name              Access  Contents
 0x018    ``BATCH_COUNT``   R       beats sent with ``m_axis_tlast`` high, modulo 2^32
 =======  ================  ======  ===========================================================
 
+The engine acts on a write of ``CTRL`` within one ``pclk`` cycle and four ``clk`` cycles of the access.
+
 ``STATUS`` bits:
 
 ======  ===================  ===============================================================
@@ -121,7 +123,7 @@ Bit     Name                 Meaning
 ======  ===================  ===============================================================
 0       ``ON``               partitions powered, cleared and unclamped
 1       ``BUSY``             a power sequence, drain, clear or BIST is running
-2       ``FAULT``            ``pwr_good`` fell while the engine was on. Held until ``ENGINE_ON`` is written 0
+2       ``FAULT``            ``pwr_good`` fell while the engine was on. Held until ``ENGINE_ON`` is written 0 after the fall, even if it already reads 0. ``presetn`` clears it, as a write of 0 does
 3       ``CUT``              a batch was cut, and its rest is still to be discarded
 4       ``BIST_DONE``        a BIST has finished since the last one started
 5       ``BIST_FAIL``        the last BIST found a fault in some partition
@@ -132,7 +134,7 @@ Bit     Name                 Meaning
 
 Bit 6 is the register file's own state and is current. All other ``STATUS`` bits and the counters live on ``clk`` and reach the register file as a copy that is refreshed at least every 100 ns while ``clk`` runs. So a read shows the engine as it was at most 100 ns earlier, and the counters are read back complete once traffic has stopped for 200 ns. The counters are cleared by ``rst_n`` only.
 
-A command is written with ``COMMAND``. Writing 1 to both bits starts a clear. A write of ``COMMAND`` while ``COMMAND_PENDING`` is set completes with ``apb_pslverr`` high and is dropped. A command that reaches the engine while it is not on, or while ``ENGINE_ON`` is 0, is dropped without trace.
+A command is written with ``COMMAND``. Writing 1 to both bits starts a clear. A write of ``COMMAND`` while ``COMMAND_PENDING`` is set completes with ``apb_pslverr`` high and is dropped. A command that reaches the engine while it is not on, or while ``ENGINE_ON`` is 0, is dropped without trace. While the engine is on and no power-down drain or other command runs, a command is taken within three ``pclk`` cycles of its write, which clears ``COMMAND_PENDING``. Otherwise it waits for that to end.
 
 Power sequence
 --------------
@@ -142,10 +144,10 @@ Power sequence
 Power-up starts when ``ENGINE_ON`` is 1, ``FAULT`` is clear, ``pwr_good`` reads low and the engine has been off for at least 64 cycles.
 
 1. ``pwr_req`` rises.
-2. The engine waits for ``pwr_good`` to rise, and then 32 cycles more for the rail to settle.
+2. The engine waits for ``pwr_good`` to rise. The 32 cycles for the rail to settle start at the third ``clk`` edge after the rise.
 3. The partition clocks start with the partition reset held for 8 cycles.
 4. The partition reset ends and each partition clears its table. The engine waits 160 cycles.
-5. The clamps open, ``ON`` is set and ``s_axis_tready`` may rise from the next cycle.
+5. The clamps open and ``ON`` is set at the 203rd ``clk`` edge after the rise of ``pwr_good``, and ``s_axis_tready`` can rise at the 204th.
 
 Power-down starts when ``ENGINE_ON`` is 0 while the engine is on.
 
@@ -155,7 +157,7 @@ Power-down starts when ``ENGINE_ON`` is 0 while the engine is on.
 
 If ``ENGINE_ON`` returns to 1 before power-down ends, the power-down still finishes and a new power-up follows.
 
-A fall of ``pwr_good`` while ``pwr_req`` is high and the rail has been seen up is a fault. Within three cycles of the fall the clamps close and the partition clocks stop, and then the partition reset is asserted and ``pwr_req`` falls. There is no drain. Every tuple, record and marker inside the engine is lost, except an output beat that was already offered on ``m_axis``, which stays until it is accepted. ``FAULT`` is set, and the engine stays off until ``ENGINE_ON`` has been written 0 and then 1.
+A fall of ``pwr_good`` while ``pwr_req`` is high and the rail has been seen up is a fault. Within three cycles of the fall the clamps close and the partition clocks stop, and then the partition reset is asserted and ``pwr_req`` falls. There is no drain. Every tuple, record and marker inside the engine is lost, except an output beat that was already offered on ``m_axis``, which stays until it is accepted. New beats, with correct records, can still be offered on ``m_axis`` for up to six ``clk`` cycles after the fall. ``FAULT`` is set, and the engine stays off until ``ENGINE_ON`` has been written 0 and then 1. A fall during a power-down's drain is a fault too, and there ``ENGINE_ON`` must be written 0 again although it already reads 0.
 
 Clear and BIST
 --------------
@@ -170,7 +172,7 @@ If ``ENGINE_ON`` falls during a command, the command finishes first.
 Cut batches
 -----------
 
-A batch is open from its first accepted beat until its beat with ``s_axis_tlast``. If the engine leaves the on state while a batch is open, by power-down, a fault or a fall of ``presetn``, the batch is cut and ``CUT`` is set. At the next power-up the engine first sends one beat with ``m_axis_tlast`` high and no records, which closes whatever it had sent of the cut batch. It then accepts and discards input beats up to and including the next beat with ``s_axis_tlast`` high, and clears ``CUT``. Discarded tuples are not counted. The next beat starts a new batch.
+A batch is open from its first accepted beat until its beat with ``s_axis_tlast``. If the engine leaves the on state while a batch is open, by power-down, a fault or a fall of ``presetn``, the batch is cut and ``CUT`` is set. ``s_axis_tready`` falls as the engine leaves the on state, and every beat accepted before that counts, so a batch whose ``s_axis_tlast`` beat was accepted is never cut. At the next power-up the engine first sends one beat with ``m_axis_tlast`` high and no records, which closes whatever it had sent of the cut batch. It then accepts and discards input beats up to and including the next beat with ``s_axis_tlast`` high, and clears ``CUT``. Discarded tuples are not counted. The next beat starts a new batch. A clear or BIST written during the discard holds the input as usual, and the discard goes on when the input opens again. A batch that is cut again while its rest is being discarded gets no second closing beat. The discard goes on after the next power-up.
 
 Resets
 ------
@@ -182,7 +184,9 @@ Reset        Minimum length         Effect alone
 ``presetn``  2 ``pclk`` cycles      The register file returns to its reset state, so ``ENGINE_ON`` is 0 and the engine powers down as above. Streams and tables are otherwise untouched until then
 ===========  =====================  ===============================================================
 
-Both resets assert asynchronously and end synchronously to their own clock. Each reset is also brought into the other clock domain, where it clears the command handshake. A command in flight when either reset arrives is dropped, and a reset never starts a command. After ``rst_n`` ends, ``s_axis_tready`` stays low at least until a power-up completes. After ``presetn`` ends, the next APB access completes normally, whatever ``rst_n`` is doing, although ``STATUS`` and the counters read 0 until the engine has sent a copy. Because ``rst_n`` clears ``CUT``, a stream source that is not reset with the engine must restart at a batch boundary.
+Both resets assert asynchronously and end synchronously to their own clock. Each reset is also brought into the other clock domain, where it clears the command and status handshakes. A command in flight when either reset arrives is dropped, and a reset never starts a command, so ``COMMAND_PENDING`` reads 0 from the moment either reset asserts.
+
+No beat moves on ``s_axis`` or ``m_axis`` at a ``clk`` edge where ``rst_n`` is low. ``s_axis_tready`` and ``m_axis_tvalid`` fall as ``rst_n`` falls, and an output beat that was offered is withdrawn. No APB access completes while ``presetn`` is low, because ``apb_pready`` falls with it. A master that holds an access through the reset gets its answer one ``pclk`` cycle after the reset ends. After ``rst_n`` ends, ``s_axis_tready`` stays low at least until a power-up completes. After ``presetn`` ends, the next APB access completes normally, whatever ``rst_n`` is doing, although ``STATUS`` and the counters read 0 until a copy made after the reset has arrived. Because ``rst_n`` clears ``CUT``, a stream source that is not reset with the engine must restart at a batch boundary.
 
 Where requests meet
 -------------------
@@ -200,9 +204,10 @@ Records of different partitions                 order free, each partition's rec
 Clear or BIST against tuples in flight          the command falls between two accepted beats, as above
 Clear or BIST written while not on              dropped
 A second command while one is pending           ``apb_pslverr``, dropped
-``ENGINE_ON`` written 0 during a command        the command finishes, then power-down
+A command written while another runs            pending until that one ends, then run, or dropped if the engine is no longer on
+``ENGINE_ON`` written 0 during a command        the command finishes, then power-down. ``s_axis_tready`` stays low between the two
 ``ENGINE_ON`` written 1 during power-down       power-down finishes, then power-up
-``ENGINE_ON`` written 0 during power-up         before ``pwr_good`` rises the request is withdrawn and the engine stays off, afterwards power-up finishes and power-down follows
+``ENGINE_ON`` written 0 during power-up         before ``pwr_good`` rises the request is withdrawn and the engine stays off, afterwards power-up finishes and power-down follows, with ``s_axis_tready`` low between the two. Within two ``clk`` cycles of the rise, either outcome can occur
 ``pwr_good`` falls during power-up              fault, as for a fall while on
 ``pwr_good`` rises without a request            ignored
 ``rst_n`` and ``presetn`` together              both domains reset, ``ENGINE_ON`` 0, the engine stays off
