@@ -26,3 +26,11 @@ yosys memory_map
 # opt_dff replaces a flop with a constant input by that constant, kept or not.
 # The buffers keep their own hierarchy, so that this field stays a port there.
 yosys setattr -mod -set keep_hierarchy 1 lane_buffer\$*.u_merge_*
+
+# Stream reset synchroniser
+#
+# The stream handshake flops have a reset synchroniser of their own beside the
+# main one on clk, with the same input, and opt_merge joins equal flops even when
+# they are kept. It keeps its own hierarchy, so that the two stay apart and those
+# flops stay off the main reset tree.
+yosys setattr -mod -set keep_hierarchy 1 reset_sync\$*.u_port_reset
