@@ -279,7 +279,7 @@ Reset        Minimum length               Effect alone
 ``presetn``  2 ``pclk`` cycles (20 ns)    the register file resets, so ``ENGINE_ON`` is 0 and the engine powers down
 ===========  ===========================  ==========================================================
 
-Both are asserted low, asynchronously, and end synchronously to their own clock through a reset synchroniser. The datapath flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clock of each domain must run while its reset is held. Four handshake flops clear at once instead, so that nothing moves in reset: those of ``s_axis_tready`` and ``m_axis_tvalid`` through a reset synchroniser of their own on ``rst_n``, and those of ``apb_pready`` and ``apb_pslverr`` straight from ``presetn``. They are left out of the scan chains. The SDC gives the wire from ``presetn`` through them to the APB outputs a ``pclk`` period less the output budget. The SDC bounds the wire from each reset pin to its synchroniser at 1 ns and has no hold check on it. After ``rst_n`` ends, ``s_axis_tready`` stays low at least until a power-up completes. Because ``rst_n`` clears the record of a cut batch, a stream source that is not reset with the engine must restart at a batch boundary. The partitions' own reset is driven by the sequencer and has no pin.
+Both are asserted low, asynchronously, and end synchronously to their own clock through a reset synchroniser. The datapath flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clock of each domain must run while its reset is held. Four handshake flops clear at once instead, so that nothing moves in reset: those of ``s_axis_tready`` and ``m_axis_tvalid`` through a reset synchroniser of their own on ``rst_n``, and those of ``apb_pready`` and ``apb_pslverr`` straight from ``presetn``. They are left out of the scan chains. The SDC bounds the wire from each reset pin to its synchroniser, and from ``presetn`` to the two APB flops, at 1 ns and has no hold check on it. After ``rst_n`` ends, ``s_axis_tready`` stays low at least until a power-up completes. Because ``rst_n`` clears the record of a cut batch, a stream source that is not reset with the engine must restart at a batch boundary. The partitions' own reset is driven by the sequencer and has no pin.
 
 Port budgets
 ------------

@@ -173,9 +173,6 @@ set_output_delay -clock $engine_clock 0 [get_ports pwr_req]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn pwr_good}]
 # The synchronisers take care of hold on the asynchronous inputs.
 set_false_path -hold -from [get_ports {rst_n presetn pwr_good}]
-# presetn also clears the APB response flops at once, so that no access completes in reset. The master samples
-# apb_pready and apb_pslverr only on pclk edges, so that wire gets a pclk period less the output budget.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
 # The board regulator samples pwr_req asynchronously, so only its wire is bounded.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_req]
 # The regulator has no hold window.
