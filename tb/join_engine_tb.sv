@@ -2968,6 +2968,9 @@ module join_engine_tb;
     int waited;
     int writes;
     what = $sformatf("presetn of %0d pclk cycles", hold);
+
+    // ENGINE_ON 0 acts only once a running command ends, so the engine must be idle here
+    wait_status(ON | BUSY, ON, 10_000, {what, ": engine on and idle"});
     @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
