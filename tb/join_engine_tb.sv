@@ -2732,8 +2732,8 @@ module join_engine_tb;
 
   real handshake_reset_phase [3] = '{0.15, 0.45, 0.8};
 
-  // rst_n falls `phase` of a cycle after an edge at which a beat of mixed was offered with s_axis_tready high,
-  // and the source keeps the beat offered through the reset
+  // rst_n falls `phase` of a cycle after an edge at which a beat of mixed was offered with s_axis_tready high
+  // and a beat of records with m_axis_tready high, and the source keeps its beat offered through the reset
   task automatic rst_n_in_handshakes(input real phase);
     string what;
     longint records_before;
@@ -2748,11 +2748,12 @@ module join_engine_tb;
     forever begin
       @(posedge clk);
       #(phase * clk_period_ns);
-      if (tb_records - records_before >= 4 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (tb_records - records_before >= 4 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1
+          && m_axis_tvalid === 1'b1) begin
         break;
       end
       if ($realtime - start > 5_000) begin
-        fail($sformatf("%s: no beat was offered with s_axis_tready high once records were leaving", what));
+        fail($sformatf("%s: no cycle had beats offered on both streams with both readies high", what));
         break;
       end
     end
