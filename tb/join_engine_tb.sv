@@ -141,8 +141,11 @@ module join_engine_tb;
   assign pwr_good = rail_force_low ? 1'b0 : (rail_force_high ? 1'b1 : rail_up);
 
   // A low pulse of pwr_req, however short, switches the rail off one fall lag later
+  realtime request_fell_at = -1.0;
+
   always @(negedge pwr_req) begin
     request_fell = 1'b1;
+    request_fell_at = $realtime;
   end
 
   initial begin
@@ -199,19 +202,27 @@ module join_engine_tb;
     end
   end
 
-  // Reset checks
-  logic rst_n_sampled = 1'b0;
+  // Reset checks. rst_n asserts asynchronously, so the first clk edge after its fall counts as well.
   bit resets_seen = 1'b0;
 
   always @(posedge clk) begin
-    rst_n_sampled <= rst_n;
-    if (resets_seen && !rst_n && !rst_n_sampled) begin
-      if (s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready is high during rst_n");
+    if (resets_seen && rst_n === 1'b0) begin
+      if (s_axis_tready !== 1'b0 && s_axis_tvalid === 1'b1) begin
+        fail("s_axis_tready is high at a clk edge during rst_n, and the offered beat was taken");
+      end else if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is high at a clk edge during rst_n");
       end
-      if (m_axis_tvalid !== 1'b0) begin
-        fail("m_axis_tvalid is high during rst_n");
+      if (m_axis_tvalid !== 1'b0 && m_axis_tready === 1'b1) begin
+        fail("m_axis_tvalid is high at a clk edge during rst_n, and the beat was taken");
+      end else if (m_axis_tvalid !== 1'b0) begin
+        fail("m_axis_tvalid is high at a clk edge during rst_n");
       end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      fail($sformatf("an APB access of %h (write %0d) completed during presetn", apb_paddr, apb_pwrite));
     end
   end
 
@@ -352,6 +363,8 @@ module join_engine_tb;
   int source_next = 0;
   int source_end = 0;
   int source_gap_percent = 0;
+  int source_gap_longest = 0;
+  int source_gap_run = 0;
   logic s_fired = 1'b0;
 
   always @(negedge clk) begin
@@ -368,12 +381,15 @@ module join_engine_tb;
       end else if (source_next >= source_end) begin
         s_axis_tvalid = 1'b0;
         source_busy = 1'b0;
-      end else if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent) begin
+      end else if (source_gap_percent != 0 && $urandom_range(99) < source_gap_percent
+                   && (source_gap_longest == 0 || source_gap_run < source_gap_longest)) begin
+        source_gap_run++;
         s_axis_tvalid = 1'b0;
         s_axis_tdata = {16{$urandom()}};
         s_axis_tkeep = {$urandom(), $urandom()};
         s_axis_tlast = 1'($urandom());
       end else begin
+        source_gap_run = 0;
         s_axis_tvalid = 1'b1;
         s_axis_tdata = in_lines[source_next][511:0];
         s_axis_tlast = in_lines[source_next][516];
@@ -448,6 +464,15 @@ module join_engine_tb;
     source_busy = 1'b1;
   endtask
 
+  // Send lines `from` to `to` - 1 of the loaded input, keeping the beat counts of the last start
+  task automatic source_resume(input int from, input int to, input int gap_percent = 0);
+    wait_source_idle();
+    source_next = from;
+    source_end = to;
+    source_gap_percent = gap_percent;
+    source_busy = 1'b1;
+  endtask
+
   task automatic wait_source_idle();
     while (source_busy) begin
       @(negedge clk);
@@ -485,6 +510,62 @@ module join_engine_tb;
       end
     end
     return -1;
+  endfunction
+
+  // Move the loaded case back by `beats` lines, leaving empty beats in front of it
+  function automatic void make_room(input int beats);
+    for (int i = in_count; i >= 0; i--) begin
+      in_lines[i + beats] = in_lines[i];
+    end
+    for (int i = 0; i < beats; i++) begin
+      in_lines[i] = '0;
+    end
+    in_count += beats;
+  endfunction
+
+  // A batch of full beats of builds in front of the loaded case, each of a key that the case probes, so that
+  // any of them joined in error shows as an extra record
+  function automatic void prepend_probed_builds(input int beats);
+    logic [63:0] keys [$];
+    for (int i = 0; i < in_count; i++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (in_lines[i][512 + lane] && in_lines[i][128 * lane + 112]) begin
+          keys.push_back(in_lines[i][128 * lane +: 64]);
+        end
+      end
+    end
+    make_room(beats);
+    for (int i = 0; i < beats; i++) begin
+      in_lines[i][516] = i == beats - 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        in_lines[i][512 + lane] = 1'b1;
+        in_lines[i][128 * lane +: 128] = {16'h0000, 16'($urandom()), 32'($urandom()),
+                                          keys[$urandom_range(keys.size() - 1)]};
+      end
+    end
+  endfunction
+
+  // A batch in front of the loaded case whose beats each hold a build and a probe of one new key, in lanes 0
+  // and 1, so that every beat that is joined gives one record
+  localparam int PAIR_BEATS = 64;
+  logic [127:0] pair_record [PAIR_BEATS];
+
+  function automatic void prepend_pair_beats();
+    make_room(PAIR_BEATS);
+    for (int i = 0; i < PAIR_BEATS; i++) begin
+      logic [63:0] key;
+      logic [31:0] hash;
+      logic [127:0] build;
+      logic [127:0] probe;
+      key = {$urandom(), $urandom()};
+      hash = key_hash(key);
+      build = {16'h0000, 16'($urandom()), 32'($urandom()), key};
+      probe = {15'($urandom()), 1'b1, 16'($urandom()), 32'($urandom()), key};
+      in_lines[i][516] = i == PAIR_BEATS - 1;
+      in_lines[i][513:512] = 2'b11;
+      in_lines[i][255:0] = {probe, build};
+      pair_record[i] = {probe[127:112], hash[15:3], hash[2:0], build[111:64], probe[111:64]};
+    end
   endfunction
 
   // The beats at the start of the loaded case that hold builds only
@@ -1165,9 +1246,43 @@ module join_engine_tb;
         if (m_axis_tlast) begin
           check_batch_end();
         end
+        log_counts();
       end
     end
   end
+
+  // Port counts over the last microseconds, to judge how old a register read is
+  realtime count_time [$];
+  longint count_records [$];
+  longint count_batches [$];
+
+  function automatic void log_counts();
+    count_time.push_back($realtime);
+    count_records.push_back(tb_records);
+    count_batches.push_back(tb_batches);
+    while (count_time.size() > 1 && $realtime - count_time[1] > 3_000) begin
+      void'(count_time.pop_front());
+      void'(count_records.pop_front());
+      void'(count_batches.pop_front());
+    end
+  endfunction
+
+  // Whether the port's record count, or its batch count, read `value` at some time from `from` to `to`
+  function automatic bit count_held(input bit batches, input logic [31:0] value, input realtime from,
+                                    input realtime to);
+    longint count;
+    count = 0;
+    for (int i = 0; i < count_time.size(); i++) begin
+      if (count_time[i] > to) begin
+        break;
+      end
+      if (count_time[i] > from && value == 32'(count)) begin
+        return 1'b1;
+      end
+      count = batches ? count_batches[i] : count_records[i];
+    end
+    return value == 32'(count);
+  endfunction
 
   task automatic wait_results(input realtime timeout_ns, input string what);
     realtime start;
@@ -1183,15 +1298,19 @@ module join_engine_tb;
     end
   endtask
 
-  // Everything on clk is lost at rst_n, so the stream source restarts at a batch boundary
+  // Everything on clk is lost at rst_n, so the stream source restarts at a batch boundary. With
+  // `offer_through_reset` the source keeps its beat offered, and the test stops it after the reset.
+  bit offer_through_reset = 1'b0;
+
   always @(negedge rst_n) begin
     if (resets_seen) begin
-      source_abort = 1'b1;
+      source_abort = !offer_through_reset;
       input_batch_open = 1'b0;
       scoreboard_clear();
       tb_tuples = 0;
       tb_records = 0;
       tb_batches = 0;
+      log_counts();
     end
   end
 
@@ -1200,6 +1319,7 @@ module join_engine_tb;
   logic [31:0] apb_captured_data = '0;
   logic apb_captured_error = 1'b0;
   realtime apb_ended_at = -1.0;
+  realtime apb_setup_edge = -1.0;
 
   always @(posedge pclk) begin
     apb_completed <= apb_psel && apb_penable && apb_pready;
@@ -1219,6 +1339,8 @@ module join_engine_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data_in;
+    @(posedge pclk);
+    apb_setup_edge = $realtime;
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
@@ -1819,6 +1941,10 @@ module join_engine_tb;
   // two cycles apart.
   int power_up_fall_cycles [12] = '{2, 16, 30, 32, 34, 36, 38, 40, 42, 44, 60, 150};
 
+  // Rail falls in clk cycles from the edge that can take batch A's first beat. The input closes within five
+  // cycles of a fall, so these make each beat of A in turn the last one taken, at several phases.
+  real batch_fall_offset [12] = '{-5.1, -4.45, -3.8, -3.15, -2.5, -1.85, -1.2, -0.55, 0.1, 0.75, 1.4, 2.05};
+
   task automatic drop_rail(input string what);
     output_lossy = 1'b1;
     rail_force_low = 1'b1;
@@ -1962,6 +2088,161 @@ module join_engine_tb;
     expect_status(FAULT | ON | BUSY | BIST_DONE, FAULT, "fault during a BIST");
     clear_fault("fault during a BIST");
     power_up("after a fault during a BIST");
+    run_case("small");
+
+    // pwr_good lost around the beats of a four-beat batch
+    foreach (batch_fall_offset[i]) begin
+      fault_against_batch(batch_fall_offset[i] * clk_period_ns);
+    end
+
+    // pwr_good lost in a power-down drain, with the fault cleared by ENGINE_ON 0 and then by presetn
+    for (int variant = 0; variant < 2; variant++) begin
+      fault_in_drain(variant == 1);
+    end
+  endtask
+
+  // Batch A is four beats of builds at one beat a cycle with nothing behind it, and the rail falls `offset` ns
+  // from the edge that can take its first beat. After the fault is cleared and the engine is on again, the
+  // rest of A is sent, if A was cut, and then small. A was cut when some but not all of its beats were taken,
+  // and only then may a close beat come and the rest of A be discarded. A's builds are of keys that small
+  // probes, so a beat of A joined in error shows in small's records.
+  task automatic fault_against_batch(input realtime offset);
+    string what;
+    int small_tuples;
+    int taken;
+    bit cut;
+    logic [31:0] value;
+    longint count_before;
+    what = $sformatf("fault %0.1f ns from batch A", offset);
+    load_input("small");
+    small_tuples = in_tuples;
+    prepend_probed_builds(4);
+    sink_steady(100);
+    scoreboard_clear();
+    batches_expected = 1;
+    output_lossy = 1'b1;
+
+    @(posedge clk);
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        source_start(4);
+      end
+      begin
+        #(9 * clk_period_ns + offset);
+        rail_force_low = 1'b1;
+      end
+    join
+    repeat (FAULT_CLOSE_CYCLES + 10) @(negedge clk);
+    if (pwr_req !== 1'b0) begin
+      fail($sformatf("%s: pwr_req is still high after the fault", what));
+    end
+    taken = accepted_beats;
+    cut = taken > 0 && taken < 4;
+    source_abort = 1'b1;
+    @(negedge clk);
+    note($sformatf("%s: %0d of the four beats of A were taken", what, taken));
+
+    // A's m_axis_tlast may have left before the fault only if its tlast beat was taken
+    repeat (200) @(negedge clk);
+    if (taken < 4 && batches_seen != 0) begin
+      fail($sformatf("%s: an m_axis_tlast left for A, of which only %0d beats were taken", what, taken));
+    end
+    scoreboard_clear();
+
+    // The regulator model drops its own rail 500 ns after pwr_req falls, so pwr_good is held low until then
+    #300;
+    rail_force_low = 1'b0;
+    output_lossy = 1'b0;
+    apb_write(CTRL, 32'h0);
+    wait_status(FAULT, 0, 2_000, {what, ": cleared by ENGINE_ON 0"});
+    apb_read(TUPLE_COUNT, value);
+    count_before = value;
+
+    if (cut) begin
+      expect_close_beat();
+    end
+    expect_case("small");
+    power_up(what);
+    source_resume(cut ? taken : 4, in_count);
+    wait_source(5_000, what);
+    wait_results(5_000, what);
+    settle_copies();
+    apb_read(TUPLE_COUNT, value);
+    if (longint'(value) - count_before != small_tuples) begin
+      fail($sformatf("%s: TUPLE_COUNT grew by %0d over the rest of A and small, expected %0d", what,
+                     longint'(value) - count_before, small_tuples));
+    end
+    expect_status(CUT | FAULT | ON, ON, what);
+  endtask
+
+  // FAULT is held until ENGINE_ON is written 0 after the fault, or presetn, and the engine stays off until then
+  task automatic fault_in_drain(input bit use_presetn);
+    string what;
+    realtime fell_at;
+    realtime start;
+    bit offered;
+    longint beats_before;
+    what = use_presetn ? "fault in a drain, cleared by presetn" : "fault in a drain";
+    load_input("small");
+    expect_case("small");
+    send_with_output_held(what);
+    apb_write(CTRL, 32'h0);
+    #200;
+    if (pwr_req !== 1'b1) begin
+      fail($sformatf("%s: pwr_req fell while results were still held", what));
+    end
+
+    output_lossy = 1'b1;
+    rail_force_low = 1'b1;
+    fell_at = $realtime;
+    repeat (FAULT_CLOSE_CYCLES) @(negedge clk);
+    if (pwr_req !== 1'b0) begin
+      fail($sformatf("%s: pwr_req is still high %0d cycles after pwr_good fell", what, FAULT_CLOSE_CYCLES));
+    end
+
+    // a beat offered up to six cycles after the fall may still leave, and nothing after it
+    @(negedge clk);
+    offered = m_axis_tvalid;
+    beats_before = output_beats;
+
+    // FAULT at 300 ns and 2 us, and after ENGINE_ON 1, which must not power up
+    for (int check = 0; check < 3; check++) begin
+      if (check < 2) begin
+        #(fell_at + (check == 0 ? 300 : 2_000) - $realtime);
+      end
+      expect_status(FAULT | ON, FAULT, $sformatf("%s: %0.0f ns after pwr_good fell", what, $realtime - fell_at));
+      if (check == 0) begin
+        sink_ready_percent = 100;
+        repeat (200) @(negedge clk);
+        if (output_beats - beats_before > (offered ? 1 : 0)) begin
+          fail($sformatf("%s: %0d output beats were sent after the rail fell", what, output_beats - beats_before));
+        end
+        scoreboard_clear();
+        output_lossy = 1'b0;
+        rail_force_low = 1'b0;
+      end else if (check == 1) begin
+        apb_write(CTRL, 32'h1);
+        start = $realtime;
+        while ($realtime - start < 3_000) begin
+          @(negedge clk);
+          if (pwr_req !== 1'b0) begin
+            fail($sformatf("%s: pwr_req rose on ENGINE_ON 1 with FAULT set", what));
+            break;
+          end
+        end
+      end
+    end
+
+    if (use_presetn) begin
+      @(negedge pclk);
+      pulse_presetn(2);
+    end else begin
+      apb_write(CTRL, 32'h0);
+    end
+    settle_copies();
+    expect_status(FAULT, 0, {what, ": after ", use_presetn ? "presetn" : "ENGINE_ON 0"});
+    power_up(what);
     run_case("small");
   endtask
 
@@ -2112,6 +2393,86 @@ module join_engine_tb;
     end
     run_case("small");
     check_counters("commands");
+
+    // a clear at four pclk phases, and a power cycle at two, while the rest of a cut batch is discarded
+    for (int point = 0; point < 6; point++) begin
+      command_during_discard(point >= 4, point >= 4 ? 5.0 * (point - 4) : 2.5 * point);
+    end
+    check_counters("commands after the discards");
+  endtask
+
+  // A batch of PAIR_BEATS beats is cut by a power-down after two beats. After the power-up its close beat
+  // leaves and the rest is offered at one beat every one to three cycles, all to be discarded. `delay` ns
+  // after s_axis_tready rises a clear is written, or ENGINE_ON 0 and, once off, 1 again. Every beat of the
+  // rest must still be discarded, and small behind it joined from an empty table.
+  task automatic command_during_discard(input bit power_cycle, input realtime delay);
+    string what;
+    string action;
+    int small_tuples;
+    logic [31:0] value;
+    longint count_before;
+    longint longest;
+    realtime start;
+    action = power_cycle ? "ENGINE_ON 0" : "clear";
+    what = $sformatf("%s %0.1f ns into a discard", action, delay);
+    load_input("small");
+    small_tuples = in_tuples;
+    prepend_pair_beats();
+    if (scoreboard_done()) begin
+      scoreboard_clear();
+    end
+    expect_record(pair_record[0], batches_expected);
+    expect_record(pair_record[1], batches_expected);
+    expect_close_beat();
+    expect_case("small");
+    sink_steady(100);
+    source_start(2);
+    wait_source(5_000, what);
+    power_down(what);
+    expect_status(CUT, CUT, {what, ": batch cut by the power-down"});
+    apb_read(TUPLE_COUNT, value);
+    count_before = value;
+
+    // the rest waits at the input through the power-up
+    source_discard = 1'b1;
+    source_gap_longest = 2;
+    source_resume(2, PAIR_BEATS, 50);
+    apb_write(CTRL, 32'h1);
+    start = $realtime;
+    while (s_axis_tready !== 1'b1 && $realtime - start < 20_000) begin
+      @(negedge clk);
+    end
+    #(delay);
+    if (power_cycle) begin
+      apb_write(CTRL, 32'h0);
+      wait_status(ON | BUSY, 0, 20_000, {what, ": power-down"});
+      apb_write(CTRL, 32'h1);
+    end else begin
+      apb_write(COMMAND, CLEAR);
+    end
+    wait_source(30_000, {what, ": rest of the cut batch"});
+    source_discard = 1'b0;
+    source_gap_longest = 0;
+    longest = 0;
+    for (int i = 3; i < PAIR_BEATS; i++) begin
+      if (beat_accept_cycle[i] - beat_accept_cycle[i - 1] > longest) begin
+        longest = beat_accept_cycle[i] - beat_accept_cycle[i - 1];
+      end
+    end
+    if (longest < 20) begin
+      fail($sformatf("%s: the input never stopped during the discard, so the command missed it", what));
+    end
+
+    source_resume(PAIR_BEATS, in_count);
+    wait_source(20_000, {what, ": small"});
+    wait_results(20_000, what);
+    settle_copies();
+    apb_read(TUPLE_COUNT, value);
+    if (longint'(value) - count_before != small_tuples) begin
+      fail($sformatf("%s: TUPLE_COUNT grew by %0d over the discarded beats and small, expected %0d", what,
+                     longint'(value) - count_before, small_tuples));
+    end
+    expect_status(CUT | BUSY | ON, ON, what);
   endtask
 
   // BIST against the memory models' stuck read bit: every directory macro fails in the first window and every
@@ -2357,6 +2718,119 @@ module join_engine_tb;
     for (int point = 0; point < 13; point++) begin
       sweep_point(1'b1, (point % 2) ? CLEAR : BIST, point, bist_time);
     end
+
+    // rst_n between two clk edges with a beat offered and records leaving
+    foreach (handshake_reset_phase[i]) begin
+      rst_n_in_handshakes(handshake_reset_phase[i]);
+    end
+
+    // COMMAND_PENDING across rst_n, after a finished clear
+    for (int variant = 0; variant < 2; variant++) begin
+      pending_across_rst_n(variant == 1);
+    end
+  endtask
+
+  real handshake_reset_phase [3] = '{0.15, 0.45, 0.8};
+
+  // rst_n falls `phase` of a cycle after an edge at which a beat of mixed was offered with s_axis_tready high
+  // and a beat of records with m_axis_tready high, and the source keeps its beat offered through the reset
+  task automatic rst_n_in_handshakes(input real phase);
+    string what;
+    longint records_before;
+    realtime start;
+    what = $sformatf("rst_n %0.2f cycles after an edge", phase);
+    load_input("mixed");
+    expect_case("mixed");
+    sink_steady(100);
+    records_before = tb_records;
+    source_start();
+    start = $realtime;
+    forever begin
+      @(posedge clk);
+      #(phase * clk_period_ns);
+      if (tb_records - records_before >= 4 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1
+          && m_axis_tvalid === 1'b1) begin
+        break;
+      end
+      if ($realtime - start > 5_000) begin
+        fail($sformatf("%s: no cycle had beats offered on both streams with both readies high", what));
+        break;
+      end
+    end
+
+    offer_through_reset = 1'b1;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    source_abort = 1'b1;
+    offer_through_reset = 1'b0;
+    @(negedge clk);
+    settle_copies();
+    wait_status(ON, ON, 20_000, {what, ": power-up"});
+  endtask
+
+  // STATUS is read back to back across an rst_n of four cycles and for 200 ns after it. With `write_command`,
+  // a clear is written in place of the first read whose setup edge is 20 ns or more after rst_n falls. Nothing is
+  // pending before, so the write must complete without pslverr, and the engine, off at that time, drops it.
+  task automatic pending_across_rst_n(input bit write_command);
+    string what;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    bit written;
+    realtime fell_at;
+    realtime rose_at;
+    realtime start;
+    what = write_command ? "clear written after rst_n" : "STATUS across rst_n";
+    clear_table(what);
+    fell_at = -1.0;
+    rose_at = -1.0;
+    written = 1'b0;
+    fork
+      begin
+        #60.3;
+        rst_n = 1'b0;
+        fell_at = $realtime;
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rose_at = $realtime;
+      end
+      begin
+        while (rose_at < 0 || $realtime - rose_at < 200) begin
+          if (write_command && !written && fell_at >= 0 && $realtime + 5.0 - fell_at >= 20) begin
+            apb_transfer(1'b1, COMMAND, CLEAR, unused, error);
+            written = 1'b1;
+            if (error) begin
+              fail($sformatf("%s: the COMMAND write %0.1f ns after rst_n fell gave pslverr", what,
+                             apb_setup_edge - fell_at));
+            end
+          end else begin
+            read_status(status);
+            if (status[6] && !written) begin
+              fail($sformatf("%s: STATUS reads %h %0.1f ns after rst_n fell, with no command written", what,
+                             status, apb_setup_edge - fell_at));
+            end
+          end
+        end
+      end
+    join
+
+    // no command starts once the engine is on again, and the table is not cleared under small
+    settle_copies();
+    wait_status(ON, ON, 20_000, {what, ": power-up"});
+    start = $realtime;
+    while ($realtime - start < 1_000) begin
+      read_status(status);
+      if ((status & (BUSY | COMMAND_PENDING)) != 0) begin
+        fail($sformatf("%s: a command ran after the engine came back on, STATUS %h", what, status));
+        break;
+      end
+    end
+    if (write_command) begin
+      run_case("small");
+    end
   endtask
 
   task automatic run_registers();
@@ -2468,6 +2942,181 @@ module join_engine_tb;
     apb_read(COMMAND, data);
     if (data != 0) fail($sformatf("COMMAND reads %h after a write", data));
     wait_command_taken("clear in registers");
+
+    // APB writes during presetn, at its minimum length plus one and longer
+    for (int hold = 3; hold <= 8; hold += 5) begin
+      writes_during_presetn(hold);
+    end
+
+    // STATUS and the counters read at once after presetn, in mid-stream and through a drain
+    clear_table("presetn with results leaving");
+    foreach (output_presetn_hold[i]) begin
+      presetn_with_output(output_presetn_hold[i]);
+    end
+  endtask
+
+  int output_presetn_hold [4] = '{2, 3, 4, 180};
+
+  // CTRL writes of 1 back to back through a presetn of `hold` pclk cycles, the first with its setup edge just
+  // before the fall. An access that has waited two cycles is dropped, as a master reset with the block would
+  // drop it. Right after presetn, CTRL is written and read back with no wait state, and the engine, which saw
+  // ENGINE_ON 0 meanwhile, powers down and up again.
+  task automatic writes_during_presetn(input int hold);
+    string what;
+    logic [31:0] data;
+    realtime fell_at;
+    int low;
+    int waited;
+    int writes;
+    what = $sformatf("presetn of %0d pclk cycles", hold);
+
+    // ENGINE_ON 0 acts only once a running command ends, so the engine must be idle here
+    wait_status(ON | BUSY, ON, 10_000, {what, ": engine on and idle"});
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = CTRL;
+    apb_pwdata = 32'h1;
+    writes = 1;
+    @(posedge pclk);
+    #2;
+    presetn = 1'b0;
+    fell_at = $realtime;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    low = 0;
+    forever begin
+      @(posedge pclk);
+      low++;
+      @(negedge pclk);
+      if (low == hold) begin
+        break;
+      end
+      if (apb_psel && !apb_penable) begin
+        apb_penable = 1'b1;
+        waited = 0;
+      end else if (apb_penable) begin
+        waited++;
+        if (waited == 2) begin
+          apb_penable = 1'b0;
+          apb_psel = writes < 3;
+          writes += int'(apb_psel);
+        end
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    presetn = 1'b1;
+    note($sformatf("%s: %0d CTRL writes were made during it", what, writes));
+
+    // the first cycle after presetn
+    apb_ended_at = $realtime;
+    apb_write(CTRL, 32'h1);
+    apb_read(CTRL, data);
+    if (data != 1) begin
+      fail($sformatf("%s: CTRL reads %h right after it was written 1", what, data));
+    end
+    wait_status(ON, ON, 20_000, {what, ": power-up"});
+    if (request_fell_at < fell_at) begin
+      fail($sformatf("%s: the engine did not power down", what));
+    end
+  endtask
+
+  // Each read of STATUS, BATCH_COUNT and RESULT_COUNT must be 0, or show what the ports showed at some time
+  // from 100 ns before its setup edge, and not before `reset_end`, to its access edge
+  function automatic longint count_at(input bit batches, input realtime at);
+    longint count;
+    count = 0;
+    for (int i = 0; i < count_time.size() && count_time[i] <= at; i++) begin
+      count = batches ? count_batches[i] : count_records[i];
+    end
+    return count;
+  endfunction
+
+  string copy_name [3] = '{"STATUS", "BATCH_COUNT", "RESULT_COUNT"};
+  string count_name [3] = '{"", "batches", "records"};
+
+  task automatic read_copies_against_ports(input int rounds, input realtime reset_end, input string what);
+    logic [11:0] address [3] = '{STATUS, BATCH_COUNT, RESULT_COUNT};
+    logic [31:0] value;
+    realtime from;
+    realtime to;
+    int index;
+    for (int read = 0; read < 3 * rounds; read++) begin
+      index = read % 3;
+      apb_read(address[index], value);
+      from = apb_setup_edge - 100.0 > reset_end ? apb_setup_edge - 100.0 : reset_end;
+      to = apb_ended_at - 5.0;
+      if (index == 0) begin
+        if (value != 0 && (value[2] || (value[0] && pwr_req !== 1'b1 && request_fell_at < from))) begin
+          fail($sformatf("%s: STATUS read %h, but pwr_req was low from %0.1f to %0.1f ns", what, value, from, to));
+        end
+      end else if (value != 0 && !count_held(index == 1, value, from, to)) begin
+        fail($sformatf("%s: %s read %0d, but m_axis showed %0d to %0d %s from %0.1f to %0.1f ns", what,
+                       copy_name[index], value, count_at(index == 1, from), count_at(index == 1, to),
+                       count_name[index], from, to));
+      end
+    end
+  endtask
+
+  // A presetn of a few pclk cycles falls while short_batches streams with m_axis_tready high, so that records
+  // and batch ends leave in nearly every cycle, and the engine then powers down and cuts the open batch. A long
+  // one is held for 1.8 us while the power-down that it causes drains small's held results with m_axis_tready
+  // toggling.
+  task automatic presetn_with_output(input int hold);
+    string what;
+    string name;
+    realtime start;
+    longint records_before;
+    bit drain;
+    drain = hold > 100;
+    what = drain ? "through a drain" : "in mid-stream";
+    what = $sformatf("presetn of %0d pclk cycles %s", hold, what);
+    name = drain ? "small" : "short_batches";
+    load_input(name);
+    expect_case(name);
+    if (drain) begin
+      send_with_output_held(what);
+    end else begin
+      sink_steady(100);
+      source_start();
+      start = $realtime;
+      while (batches_seen - case_first_batch < 40 && $realtime - start < 5_000) begin
+        @(negedge clk);
+      end
+    end
+
+    records_before = tb_records;
+    @(negedge pclk);
+    presetn = 1'b0;
+    if (drain) begin
+      sink_bursts(40, 2);
+    end
+    repeat (hold) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_ended_at = $realtime;
+    read_copies_against_ports(4, $realtime, what);
+    if (tb_records == records_before) begin
+      fail($sformatf("%s: no record left during presetn", what));
+    end
+    sink_steady(100);
+
+    wait_status(ON | BUSY, 0, 20_000, {what, ": power-down"});
+    source_abort = 1'b1;
+    @(negedge clk);
+    truncate_case(accepted_batches, input_batch_open);
+    source_discard = input_batch_open;
+    if (input_batch_open) begin
+      source_finish_batch();
+    end
+    power_up(what);
+    wait_source(20_000, {what, ": rest of the cut batch"});
+    wait_results(20_000, what);
+    source_discard = 1'b0;
   endtask
 
   // Watchdog
@@ -2476,6 +3125,19 @@ module join_engine_tb;
     fail("watchdog: the run did not end in time");
     finish_run();
   end
+
+  // Runs. Verilator copies every task into the process that calls it, and with all runs in one process the C++
+  // compiler spent many minutes on the one function that it got. So each run has a process of its own.
+  bit run_started = 1'b0;
+
+  task automatic end_run();
+    repeat (200) @(negedge clk);
+    if (!scoreboard_done()) begin
+      fail($sformatf("run ended with %0d output batches and %0d records still expected", batches_expected - batches_seen,
+                     records_outstanding()));
+    end
+    finish_run();
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2489,25 +3151,103 @@ module join_engine_tb;
       fail("the bench's CRC-32C is wrong");
     end
     case (test_name)
-      "workload": run_workload();
-      "directed": run_directed();
-      "overflow": run_overflow();
-      "stalls": run_stalls();
-      "power": run_power();
-      "fault": run_fault();
-      "commands": run_commands();
-      "resets": run_resets();
-      "registers": run_registers();
-      "bist_fault": run_bist_fault();
-      "walks": run_walks();
-      default: fail({"unknown test ", test_name});
+      "workload", "directed", "overflow", "stalls", "power", "fault", "commands", "resets", "registers", "bist_fault",
+      "walks": begin
+        run_started = 1'b1;
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
     endcase
-    repeat (200) @(negedge clk);
-    if (!scoreboard_done()) begin
-      fail($sformatf("run ended with %0d output batches and %0d records still expected", batches_expected - batches_seen,
-                     records_outstanding()));
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
     end
-    finish_run();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "directed") begin
+      run_directed();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "overflow") begin
+      run_overflow();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stalls") begin
+      run_stalls();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "power") begin
+      run_power();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fault") begin
+      run_fault();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "commands") begin
+      run_commands();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      run_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_fault") begin
+      run_bist_fault();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "walks") begin
+      run_walks();
+      end_run();
+    end
   end
 
 endmodule
