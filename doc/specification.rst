@@ -90,7 +90,9 @@ Clock          Frequency  Use
 
 The three clocks are asynchronous. Crossings between ``pclk`` and ``clk`` use two-flop synchronisers for levels (``ENGINE_ON``), a toggle handshake for commands, and held data qualified by a synchronised toggle for status and statistics. ``pwr_good`` and both resets are asynchronous inputs, and ``pwr_req`` comes from a ``clk`` flop (ORed with ``scan_mode``, see Power domains).
 
-All datapath flops use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` and ``presetn`` each go through an asynchronous-assert synchroniser, which is left out of the scan chains. Each reset is also brought into the other clock domain, where two plain flops follow the synchroniser before it drives any synchronous reset, and command pulses are masked while it is asserted. So a reset can drop a command in flight but never create one.
+All datapath flops use synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` and ``presetn`` each go through an asynchronous-assert synchroniser, which is left out of the scan chains. Each reset is also brought into the other clock domain, where two plain flops follow the synchroniser before it drives any synchronous reset, and command pulses and ``COMMAND_PENDING`` are masked while it is asserted. So a reset can drop a command in flight but never create one. Both resets clear both sides of the status handshake, so no copy from before a reset is delivered after it.
+
+Four handshake flops at the ports clear as soon as their reset asserts, so that nothing moves in reset: the ready flop behind ``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready`` and ``apb_pslverr``. The stream pair takes ``rst_n`` through a synchroniser of its own, which keeps them off the main reset tree. The APB pair takes ``presetn`` directly, since it ends on a ``pclk`` edge and the first access after it must complete with no wait state. These four are left out of the scan chains as well.
 
 Power domains
 -------------
@@ -185,7 +187,7 @@ At L = 12 the smallest depth that keeps 3.95 is 13. We use 16, which holds the g
 Port budgets
 ------------
 
-The top's stream and APB budgets are the specification's: 450 ps on the input stream, ``s_axis_tready`` included, 500 ps on the output stream, ``m_axis_tready`` included, and 4 ns on APB, each counted from the mean clock arrival at the registers. Every stream and APB port is registered at the boundary.
+The top's stream and APB budgets are the specification's: 450 ps on the input stream, ``s_axis_tready`` included, 500 ps on the output stream, ``m_axis_tready`` included, and 4 ns on APB, each counted from the mean clock arrival at the registers. Every stream and APB port is registered at the boundary, except that ``s_axis_tready`` is its ready flop gated by the sequencer's ``input_enable`` flop, so that the input closes in the cycle in which the engine leaves the on state.
 
 The partition's budgets follow from its neighbours. Its inputs come straight from station flops: clock-to-output 60 ps, up to 35 um of wire and one buffer 120 ps, and 20 ps between the spine's and the partition's mean arrival, about 200 ps. We give them 300 ps, which leaves 670 ps inside the partition after uncertainty. Its outputs are flop-driven and pass one clamp before a station flop: clamp 30 ps, wire and buffer 120 ps, setup 30 ps and the 20 ps offset, about 200 ps, and they get 350 ps because the top routes these nets last. For hold, the inputs carry a minimum delay of 5 ps and the outputs 0 ps, counted from the same mean arrival, so the partition pads its own side of every boundary path.
 
@@ -209,10 +211,10 @@ directed       directory bypass cases (R1), four lanes aimed at one partition (R
 overflow       store overflow, overflow bits, clear, partitions filled to the limit
 stalls         random input gaps and output stalls swept over chain walks, back-to-back batch markers (two seeds)
 power          power-down with drain, power-up with a lagging regulator, ``ENGINE_ON`` toggled, ``rst_n`` pulsed while on (R4)
-fault          ``pwr_good`` lost in mid-batch, during power-up, a clear and a BIST, the close beat and discard of the cut batch (R8, S2, S4)
-commands       clear with results stalled and probes queued, BIST, a command while pending or off (S3)
-resets         each reset alone in mid-traffic and at its minimum length, alone and together, and in each cycle of a command crossing (R6, S1)
-registers      register access, error responses, reset values and counters
+fault          ``pwr_good`` lost in mid-batch, during power-up, a clear and a BIST, the close beat and discard of the cut batch (R8, S2, S4), at twelve points around a four-beat batch, and during a power-down's drain (``FAULT`` held until ``ENGINE_ON`` 0 or ``presetn``)
+commands       clear with results stalled and probes queued, BIST, a command while pending or off (S3), a clear or power cycle during the discard of a cut batch
+resets         each reset alone in mid-traffic and at its minimum length, alone and together, and in each cycle of a command crossing (R6, S1), no beat on either stream at a ``clk`` edge with ``rst_n`` low, ``COMMAND_PENDING`` across ``rst_n``
+registers      register access, error responses, reset values and counters, no access completed during ``presetn``, the age of ``STATUS`` and counter reads after it
 bist_fault     BIST with a stuck read bit in every directory macro, then in every store macro, then with none, and the result kept through a clear
 walks          long chains in every partition probed densely while builds continue, behind output stalls, and walks over one store macro while builds write it, with the next probe or a marker close behind
 =============  ==============================================================================
