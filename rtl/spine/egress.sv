@@ -158,8 +158,6 @@ module egress (
   always_ff @(posedge clk or negedge port_reset_n) begin
     if (!port_reset_n) begin
       m_axis_tvalid <= 1'b0;
-    end else if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
     end else if (slot_free) begin
       m_axis_tvalid <= link_active && (send_close || send_last || send_records);
     end
