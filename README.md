@@ -4,6 +4,12 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ![join_engine routed (e16 r1b, rebuilt by make signoff at eede22c, p24 r3 inside): partitions, macros, spine cells by unit and the clock trunk](runs/join_engine_routed_release.png)
 
+## Spine mend after release 1.0
+
+Six defects of the spine were mended after release 1.0 (commits 0317ace to 29f0bea, `runs/spine_mend.rst`): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. Each has a bench test that fails on the spine of release 1.0 and passes on the mended one. The partition is unchanged. The top is laid out again by a new run of the flow, since a logic change of this size would touch every unit of the control block.
+
+**Status of the mended build: not yet signed off.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top's new layout was still being built when this README was written, so the release 1.0 figures below are of the old spine and do not describe the present RTL.
+
 ## Release 1.0
 
 **Status: signed off.** Both levels pass the sign-off command with SIGNOFF PASS in one `make signoff` from a clean checkout, every limit in the table below is met, and nothing is pending. The cell counts, which are estimates, stand above the corrected plan's. `make release`, which applies the release bars (no open item, every figure within 2% of `runs/signoff.csv`), gave SIGNOFF PASS at both levels.
@@ -69,13 +75,14 @@ The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, th
 
 ## RTL freeze
 
-The RTL is frozen at commit e827580 and has not changed since. The frozen outlines are 644.856 x 339.46 um for the top die and 146.232 x 134.73 um for the partition die (core 144.072 x 132.57 um).
+The RTL was frozen at commit e827580. Its spine changed after that in the mend above (0317ace and 29f0bea), and the partition's RTL has not changed. The frozen outlines are 644.856 x 339.46 um for the top die and 146.232 x 134.73 um for the partition die (core 144.072 x 132.57 um).
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs, ten of them at release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
+- The top with the mended spine is not yet signed off. The closed items above, where they name release 1.0, are of the old spine.
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +0.8 ps at the top (stream input `s_axis_tdata[483]`) and hold +1.4 ps (shift at FF). The closure round does not repair setup again after it moves the far registers.
