@@ -616,5 +616,15 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (routed clean in 10 iterations)
      - 48,070 spine cells; SIGNOFF PASS, 28 checks; insertion 574.5 ps, skew 93.3 ps
      - ``make_signoff.rst``
+   * - e17
+     - ``join_engine`` with the mended spine, a new run of the flow with p24 r3 inside, closure round and swap
+     - sign-off, one item failed
+     - +2.3 (flat, func, SS)
+     - 0
+     - +1.7 (flat, func, FF)
+     - not read
+     - 0 (clean in the round's 6th iteration)
+     - 48,833 spine cells; one pin at 321.1 ps slew at SS (limit 320); insertion 563.6 ps, skew 84.4 ps
+     - ``spine_mend.rst``
 
 Two records are not flow runs: ``mutants.rst`` (bench runs and proofs for the mutants that survived release 1.0) and ``handoff.rst`` (hand-off views and the Liberty read-back).

@@ -42,3 +42,36 @@ Synthesis and constraints
 -------------------------
 
 A scratch synthesis with the placed partition's views showed that Yosys merged the new stream reset synchroniser into the main one, since their flops are equal, even with ``keep`` on the cells. It now keeps its own hierarchy (``flow/engine/keep_registers.tcl``). A first SDC gave ``presetn`` to the APB outputs a 10 ns bound. Early sign-off on that synthesis found that it matched no path, since no timed path runs through the clear pins to the ports, and broke the specification's 1 ns bound on max delays, so it was taken out. ``crossings`` and ``structure`` then passed on the scratch placement, with ``presetn`` to the two APB flops listed as scheme ``other``.
+
+Layout (e17)
+------------
+
+The partition was rebuilt from this tree with an empty build folder (``make partition-views``, 1 h 50 min at 8 threads), and its sign-off run gave SIGNOFF PASS with 28 checks, ``lock`` included, and the figures of release 1.0 (setup +2.1 ps, hold +9.3 ps, 31.82 mW, 24,212 cells synthesised).
+
+The top's flow (``make engine-eco``, 11 threads) was started once with the synchronous reset branch of ``m_axis_tvalid`` still in, and stopped in its clock tree to take it out. The second start ran from 22:22 to 01:41 UTC, synthesis to the slew swap. After the closure round's repair, on global-route estimates, setup was +13.2 ps and hold +5.1 ps, and the reroute of every signal net was clean in its 6th iteration. The slew swap gave three drivers their SLVT twin::
+
+    slew swap: place14271 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, 327.7 to 316.1 ps
+    slew swap: place15709 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, 327.3 to 321.1 ps
+    slew swap: place14777 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, 311.0 to 303.7 ps
+
+The second one stays over the limit, and the sign-off run found it::
+
+    FAIL  electrical   16 of 19 items passed, 339 s
+          fail slew/func/SS: 1 pins over; worst g_station[1].u_station/lane_out_data[473]$_DFF_P_/D 0.3211 ns (at most 0.32)
+
+It stands in ``signoff/pending``. The next step is a resize of ``place15709`` in an ECO round with a local reroute, which did not fit in this run.
+
+Sign-off of the top (8 jobs, from 02:24 UTC, in the build of e61f9c0, whose RTL and flow are those of 29f0bea), with the own scripts beside it::
+
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  crossings    12 of 12 items passed
+    PASS  equiv, rtl, structure, lvs, routing, grid, macros, power, parasitics, corners, sdc, constrained, exceptions
+    PASS  ir           3 of 3 items passed (VDD 1.17%, VDD_JN 1.54%)
+    PASS  bench, gatesim (24 of 24), coverage, mutants
+    check-utilisation, check-slvt (spine 18.1%, all 17.7%), check-clock (563.6 ps, skew 84.4 ps), flat-timing: passed
+    scan shift through every chain at both levels, four-state reset (1,419 cycles, 0 errors): passed
+
+Flat timing of both levels gave setup +2.3 ps at SS (the partition's walker path) and hold +1.7 ps at FF in func. The hand-off views, the IR maps and the routed picture were not written again for e17.
+
+A picture target started in the same build while the sign-off ran found the final stage's stamp rewritten by the sign-off's make and began the final stage and the closure round again. It was stopped. The swapped database that the sign-off read was not touched, but the closure round's folder of e17 was emptied, so ``make`` would build the round again before anything that reads it.

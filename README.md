@@ -8,7 +8,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 Six defects of the spine were mended after release 1.0 (commits 0317ace to 29f0bea, `runs/spine_mend.rst`): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. Each has a bench test that fails on the spine of release 1.0 and passes on the mended one. The partition is unchanged. The top is laid out again by a new run of the flow, since a logic change of this size would touch every unit of the control block.
 
-**Status of the mended build: not yet signed off.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top's new layout was still being built when this README was written, so the release 1.0 figures below are of the old spine and do not describe the present RTL.
+**Status of the mended build (e17): not signed off, one item pending.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top was laid out again by the flow (synthesis to the closure round and the slew swap) with the mended spine. Its sign-off run (`make -j 2 -k engine-signoff own-signoff-checks` at e61f9c0, whose RTL and flow are those of 29f0bea, `runs/spine_mend.rst`) passed every check but one before this README was written: `electrical` failed on one pin, `g_station[1].u_station/lane_out_data[473]`, at 321.1 ps of slew at SS against 320 ps, although the swap had already given its driver the SLVT twin. That row stands in `signoff/pending`. Slack, clocks, IR, LVS, routing, equivalence, crossings, the bench on the RTL and on both netlists, mutants and coverage passed. The project's own scripts passed on the new top: utilisation, SLVT share (18.1% spine, 17.7% in all), clock insertion 563.6 ps and skew 84.4 ps, flat timing in every mode (setup +2.3 ps, hold +1.7 ps), scan shift through every chain at both levels, and the four-state reset (1,419 cycles, 0 errors). Where a row below gives release 1.0 figures of the top, they are of the old spine. The hand-off views, IR maps and the routed picture were not written again from the new build.
 
 ## Release 1.0
 
@@ -82,7 +82,7 @@ The RTL was frozen at commit e827580. Its spine changed after that in the mend a
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs, ten of them at release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
-- The top with the mended spine is not yet signed off. The closed items above, where they name release 1.0, are of the old spine.
+- The top with the mended spine (e17) is not signed off: one pin is 1.1 ps over the 320 ps slew limit at SS (`signoff/pending`). A resize of its driver needs an ECO round with a local reroute. Its hand-off views, IR maps and picture are still those of release 1.0. The closed items above, where they name release 1.0, are of the old spine.
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +0.8 ps at the top (stream input `s_axis_tdata[483]`) and hold +1.4 ps (shift at FF). The closure round does not repair setup again after it moves the far registers.
