@@ -618,10 +618,10 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - ``make_signoff.rst``
    * - e17
      - ``join_engine`` with the mended spine, a new run of the flow with p24 r3 inside, closure round and swap
-     - sign-off, one item failed
-     - +2.3 (flat, func, SS)
+     - sign-off, SIGNOFF FAIL on electrical alone (28 passed)
+     - +8.7 (flat +2.3)
      - 0
-     - +1.7 (flat, func, FF)
+     - +1.7
      - not read
      - 0 (clean in the round's 6th iteration)
      - 48,833 spine cells; one pin at 321.1 ps slew at SS (limit 320); insertion 563.6 ps, skew 84.4 ps

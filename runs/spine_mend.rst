@@ -61,7 +61,7 @@ The second one stays over the limit, and the sign-off run found it::
 
 It stands in ``signoff/pending``. The next step is a resize of ``place15709`` in an ECO round with a local reroute, which did not fit in this run.
 
-Sign-off of the top (8 jobs, from 02:24 UTC, in the build of e61f9c0, whose RTL and flow are those of 29f0bea), with the own scripts beside it::
+Sign-off of the top (8 jobs, 02:24 to 03:17 UTC, in the build of e61f9c0, whose RTL and flow are those of 29f0bea), with the own scripts beside it::
 
     PASS  slack        63 of 63 items passed
     PASS  clocks       21 of 21 items passed
@@ -71,6 +71,22 @@ Sign-off of the top (8 jobs, from 02:24 UTC, in the build of e61f9c0, whose RTL 
     PASS  bench, gatesim (24 of 24), coverage, mutants
     check-utilisation, check-slvt (spine 18.1%, all 17.7%), check-clock (563.6 ps, skew 84.4 ps), flat-timing: passed
     scan shift through every chain at both levels, four-state reset (1,419 cycles, 0 errors): passed
+    PASS  drc, levels, goals
+    SIGNOFF FAIL join_engine (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    check-ir-sum: passed, at most 2.4%
+    power-off: 906 cycles watched, 0 spine flops went unknown; small: 3 batches matched the reference
+
+Its figures against release 1.0 (e16 r1b)::
+
+    figure            e16 r1b     e17
+    setup slack (SS)  +0.8 ps     +8.7 ps
+    hold slack        +1.4 ps     +1.7 ps
+    power             284.85 mW   284.96 mW
+    synth cells       40,221      40,612
+    wire length       804,562 um  815,614 um
+    insertion, skew   574.5, 93.3 ps   563.6, 84.4 ps
+
+``--record`` wrote these figures into ``runs/signoff.csv``. The file is kept at release 1.0's figures, since e17 is not signed off.
 
 Flat timing of both levels gave setup +2.3 ps at SS (the partition's walker path) and hold +1.7 ps at FF in func. The hand-off views, the IR maps and the routed picture were not written again for e17.
 

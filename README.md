@@ -8,7 +8,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 Six defects of the spine were mended after release 1.0 (commits 0317ace to 29f0bea, `runs/spine_mend.rst`): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. Each has a bench test that fails on the spine of release 1.0 and passes on the mended one. The partition is unchanged. The top is laid out again by a new run of the flow, since a logic change of this size would touch every unit of the control block.
 
-**Status of the mended build (e17): not signed off, one item pending.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top was laid out again by the flow (synthesis to the closure round and the slew swap) with the mended spine. Its sign-off run (`make -j 2 -k engine-signoff own-signoff-checks` at e61f9c0, whose RTL and flow are those of 29f0bea, `runs/spine_mend.rst`) passed every check but one before this README was written: `electrical` failed on one pin, `g_station[1].u_station/lane_out_data[473]`, at 321.1 ps of slew at SS against 320 ps, although the swap had already given its driver the SLVT twin. That row stands in `signoff/pending`. Slack, clocks, IR, LVS, routing, equivalence, crossings, the bench on the RTL and on both netlists, mutants and coverage passed. The project's own scripts passed on the new top: utilisation, SLVT share (18.1% spine, 17.7% in all), clock insertion 563.6 ps and skew 84.4 ps, flat timing in every mode (setup +2.3 ps, hold +1.7 ps), scan shift through every chain at both levels, and the four-state reset (1,419 cycles, 0 errors). Where a row below gives release 1.0 figures of the top, they are of the old spine. The hand-off views, IR maps and the routed picture were not written again from the new build.
+**Status of the mended build (e17): not signed off, one item pending.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top was laid out again by the flow (synthesis to the closure round and the slew swap) with the mended spine. Its sign-off run (`make -j 2 -k engine-signoff own-signoff-checks` at e61f9c0, whose RTL and flow are those of 29f0bea, `runs/spine_mend.rst`) gave SIGNOFF FAIL with 28 checks passed and one failed: `electrical`, on one pin, `g_station[1].u_station/lane_out_data[473]`, at 321.1 ps of slew at SS against 320 ps, although the swap had already given its driver the SLVT twin. That row stands in `signoff/pending`. Slack (setup +8.7 ps at SS, hold +1.7 ps), clocks, IR (VDD 1.17%, VDD_JN 1.54%, IR sum passed), DRC, LVS, routing, equivalence, crossings, levels, the bench on the RTL and on both netlists, mutants (100% and 90%) and coverage passed, at 284.96 mW. The project's own scripts passed on the new top: utilisation, SLVT share (18.1% spine, 17.7% in all), clock insertion 563.6 ps and skew 84.4 ps, flat timing in every mode (setup +2.3 ps, hold +1.7 ps), scan shift through every chain at both levels, the four-state reset (1,419 cycles, 0 errors) and the power-off acceptance (0 of 13,089 spine flops unknown over 906 cycles, 3 batches matched after power-up). `runs/signoff.csv` keeps the figures of release 1.0, and those of e17 are in the record. Where a row below gives release 1.0 figures of the top, they are of the old spine. The hand-off views, IR maps and the routed picture were not written again from the new build.
 
 ## Release 1.0
 
