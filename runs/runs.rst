@@ -626,5 +626,15 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (clean in the round's 6th iteration)
      - 48,833 spine cells; one pin at 321.1 ps slew at SS (limit 320); insertion 563.6 ps, skew 84.4 ps
      - ``spine_mend.rst``
+   * - e17 split
+     - ``join_engine``, e17 with a repeater on each of the two nets still over 310 ps, split nets routed alone
+     - detailed route, stopped at its marker check
+     - +7.3 (placement estimates for the split nets)
+     - not read
+     - +1.7
+     - not read
+     - 70 router markers, M1 spacing at kept clock wires, already seen before any edit
+     - 2 repeaters added
+     - ``slew_split.rst``
 
 Two records are not flow runs: ``mutants.rst`` (bench runs and proofs for the mutants that survived release 1.0) and ``handoff.rst`` (hand-off views and the Liberty read-back).

@@ -143,6 +143,19 @@ $(ENGINE_SWAP)/6_final.odb: $(ENGINE_ECO)/6_final.odb flow/engine/slew_swap.tcl 
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_SWAP) LOG_DIR=$(CURDIR)/$(ENGINE_SWAP)/logs \
 	  REPORTS_DIR=$(CURDIR)/$(ENGINE_SWAP)/reports do-6_report
 
+# Repeaters on the nets that the swap left slow, with a local reroute, into a folder of its own. Not part of the
+# signed chain (slew_split.tcl, runs/slew_split.rst).
+ENGINE_SPLIT := $(ENGINE_BUILD)/split
+.PHONY: engine-slew-split
+engine-slew-split: $(ENGINE_SWAP)/6_final.odb
+	rm -rf $(ENGINE_SPLIT)
+	mkdir -p $(ENGINE_SPLIT)
+	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_SPLIT) LOG_DIR=$(CURDIR)/$(ENGINE_SPLIT)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(ENGINE_SPLIT)/reports SWAP_SLEW=$(ENGINE_SWAP_SLEW) \
+	  SWAP_INPUT_ODB=$(CURDIR)/$(ENGINE_SWAP)/6_final.odb SWAP_INPUT_SPEF=$(CURDIR)/$(ENGINE_SWAP)/6_final.spef \
+	  SWAP_SDC=$(CURDIR)/flow/sdc/join_engine.sdc run RUN_SCRIPT=$(CURDIR)/flow/engine/slew_split.tcl \
+	  RUN_LOG_NAME_STEM=slew_swap
+
 $(ENGINE_FINAL_DIR)/6_final.gds: $(ENGINE_FINAL_DIR)/6_final.odb $(ENGINE_PARTITION_GDS)
 	$(ENGINE_ORFS) RESULTS_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR) LOG_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR)/logs \
 	  REPORTS_DIR=$(CURDIR)/$(ENGINE_FINAL_DIR)/reports do-gds

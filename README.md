@@ -8,7 +8,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 Six defects of the spine were mended after release 1.0 (commits 0317ace to 29f0bea, `runs/spine_mend.rst`): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. Each has a bench test that fails on the spine of release 1.0 and passes on the mended one. The partition is unchanged. The top is laid out again by a new run of the flow, since a logic change of this size would touch every unit of the control block.
 
-**Status of the mended build (e17): not signed off, one item pending.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top was laid out again by the flow (synthesis to the closure round and the slew swap) with the mended spine. Its sign-off run (`make -j 2 -k engine-signoff own-signoff-checks` at e61f9c0, whose RTL and flow are those of 29f0bea, `runs/spine_mend.rst`) gave SIGNOFF FAIL with 28 checks passed and one failed: `electrical`, on one pin, `g_station[1].u_station/lane_out_data[473]`, at 321.1 ps of slew at SS against 320 ps, although the swap had already given its driver the SLVT twin. That row stands in `signoff/pending`. Slack (setup +8.7 ps at SS, hold +1.7 ps), clocks, IR (VDD 1.17%, VDD_JN 1.54%, IR sum passed), DRC, LVS, routing, equivalence, crossings, levels, the bench on the RTL and on both netlists, mutants (100% and 90%) and coverage passed, at 284.96 mW. The project's own scripts passed on the new top: utilisation, SLVT share (18.1% spine, 17.7% in all), clock insertion 563.6 ps and skew 84.4 ps, flat timing in every mode (setup +2.3 ps, hold +1.7 ps), scan shift through every chain at both levels, the four-state reset (1,419 cycles, 0 errors) and the power-off acceptance (0 of 13,089 spine flops unknown over 906 cycles, 3 batches matched after power-up). `runs/signoff.csv` keeps the figures of release 1.0, and those of e17 are in the record. Where a row below gives release 1.0 figures of the top, they are of the old spine. The hand-off views, IR maps and the routed picture were not written again from the new build.
+**Status of the mended build (e17): not signed off, one item pending.** The partition, rebuilt from this tree, gave SIGNOFF PASS with 28 checks and the figures of release 1.0. The top was laid out again by the flow (synthesis to the closure round and the slew swap) with the mended spine. Its sign-off run (`make -j 2 -k engine-signoff own-signoff-checks` at e61f9c0, whose RTL and flow are those of 29f0bea, `runs/spine_mend.rst`) gave SIGNOFF FAIL with 28 checks passed and one failed: `electrical`, on one pin, `g_station[1].u_station/lane_out_data[473]`, at 321.1 ps of slew at SS against 320 ps, although the swap had already given its driver the SLVT twin. That row stands in `signoff/pending`. Slack (setup +8.7 ps at SS, hold +1.7 ps), clocks, IR (VDD 1.17%, VDD_JN 1.54%, IR sum passed), DRC, LVS, routing, equivalence, crossings, levels, the bench on the RTL and on both netlists, mutants (100% and 90%) and coverage passed, at 284.96 mW. The project's own scripts passed on the new top: utilisation, SLVT share (18.1% spine, 17.7% in all), clock insertion 563.6 ps and skew 84.4 ps, flat timing in every mode (setup +2.3 ps, hold +1.7 ps), scan shift through every chain at both levels, the four-state reset (1,419 cycles, 0 errors) and the power-off acceptance (0 of 13,089 spine flops unknown over 906 cycles, 3 batches matched after power-up). `runs/signoff.csv` keeps the figures of release 1.0, and those of e17 are in the record. Where a row below gives release 1.0 figures of the top, they are of the old spine. The hand-off views, IR maps and the routed picture were not written again from the new build. A repeater on that net with a local reroute (`make engine-slew-split`, `runs/slew_split.rst`) did not route clean: the detailed router reports 70 M1 spacing markers at kept clock wires of e17 before any edit, which sign-off's DRC does not see, and it stopped there, so the stage is not part of the flow.
 
 ## Release 1.0
 
@@ -82,7 +82,7 @@ The RTL was frozen at commit e827580. Its spine changed after that in the mend a
 Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels, the self-checking testbench (twelve runs, ten of them at release 1.0, all passing, and from every random start on both netlists of the release build), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the new clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels from one `make signoff` of a clean checkout, the hand-off views, IR maps and integration notes of that build, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending: the clock insertion row left `signoff/pending` once this run measured 574.5 ps, and the file is removed.
 
 Open:
-- The top with the mended spine (e17) is not signed off: one pin is 1.1 ps over the 320 ps slew limit at SS (`signoff/pending`). A resize of its driver needs an ECO round with a local reroute. Its hand-off views, IR maps and picture are still those of release 1.0. The closed items above, where they name release 1.0, are of the old spine.
+- The top with the mended spine (e17) is not signed off: one pin is 1.1 ps over the 320 ps slew limit at SS (`signoff/pending`), at the end of a 142 um wire whose driver is already on SLVT. A repeater with a local reroute left 70 router markers at kept clock wires (`runs/slew_split.rst`). Still untried: a marker check that counts only the rerouted nets, with the router's iterations bounded, or a slew margin in the closure round. Its hand-off views, IR maps and picture are still those of release 1.0. The closed items above, where they name release 1.0, are of the old spine.
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +0.8 ps at the top (stream input `s_axis_tdata[483]`) and hold +1.4 ps (shift at FF). The closure round does not repair setup again after it moves the far registers.
@@ -100,7 +100,7 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the directory update proof (`make formal`), the walker proof (`make formal-walker`), the directory proof on mutated copies (`make formal-mutants`), the partition through global placement with its two checks (floorplan, scan chains and constraints) and early sign-off, and early sign-off of the top on its synthesised netlist.
 
-`make -j 2 -k signoff` builds both levels to GDS, runs the sign-off command at each level with `--record`, the IR sum and then the own scripts on the routed results. It took 5 h 2 min in the run of `runs/make_signoff.rst`. `make release` then runs the sign-off command with the release bars at each level, in folders of its own; it compares the figures with `runs/signoff.csv`, so it follows a recorded run. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `formal-mutants` (the directory proof on mutated copies of the RTL), `formal-walker` (the walker's held-state proof), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `clock-report` (insertion and skew of `clk` at FF and of `pclk` and `scan_clk` at SS and FF, for the integration notes), `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
+`make -j 2 -k signoff` builds both levels to GDS, runs the sign-off command at each level with `--record`, the IR sum and then the own scripts on the routed results. It took 5 h 2 min in the run of `runs/make_signoff.rst`. `make release` then runs the sign-off command with the release bars at each level, in folders of its own; it compares the figures with `runs/signoff.csv`, so it follows a recorded run. Other targets: `partition-<stage>` and `engine-<stage>` for the stages synth, floorplan, place, cts, route and final, `partition-eco` (the three closure ECO rounds on the routed partition, whose result is handed off), `engine-eco` (the closure ECO round on the routed top, which routes every signal net again, and the SLVT swap after it, whose result is signed off), `engine-slew-split` (a repeater on each net that the swap left slow, with a local reroute, into `build/join_engine/split`; not part of the signed chain, `runs/slew_split.rst`), `engine-bump-sources`, `partition-views`, `partition-clock-estimate` and `engine-clock-estimate` (late clk arrival after the tree, on placement parasitics), `partition-routed-image`, `engine-routed-image` (routed pictures with the cells coloured by unit and the clock trunk drawn over them), `formal-mutants` (the directory proof on mutated copies of the RTL), `formal-walker` (the walker's held-state proof), `four-state`, `power-off-sim`, `scan-shift-partition`, `scan-shift-engine`, `layout-checks`, `clock-report` (insertion and skew of `clk` at FF and of `pclk` and `scan_clk` at SS and FF, for the integration notes), `ir-maps` (pictures of the static drop on each supply net of both levels, drawn from the sign-off runs into `build/ir_maps/`), `handoff` (every hand-off view of both levels with its manifest, written into `build/handoff/` from the final databases, which it never rebuilds) and `handoff-liberty-check` (the top's slow Liberty against the routed top at the stream ports). Each stage keeps its database under `build/` and is redone when the content of its inputs changes. `python3 model/gen_cases.py tests/cases` regenerates the test cases.
 
 ## Layout
 
