@@ -21,7 +21,7 @@ Release 1.0 is the build of commit eede22c. Its figures come from one run of `ma
 - `make release` (the release bars, each level in a run of its own after the recorded runs, in the same clone): SIGNOFF PASS at both levels: the partition with 28 checks and the top with 29, `record` among them at both (19 and 20 figures within 2% of `runs/signoff.csv`); lock, frozen, antenna, rebuilt and faults not applicable, and levels too in the partition.
 - Own scripts on the final databases, in the same `make signoff`: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
 
-The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s, again at f2b7dc6, with the two new bench runs and the two new proofs, in 10 min 17 s, at 0110388 in 10 min 20 s, and at 29f0bea, with the mended spine and its bench tests, in 12 min 4 s.
+The partition's LEF and Liberty views are byte for byte those of p24 r3 from the run at 1b40da1, and the top's DEF and netlist are byte for byte those of e16 r1b, which was built in a scratch clone (`runs/closure_e16.rst`). Both GDS files match their earlier builds record by record apart from the date stamps of the library and its structures. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at commit b651a48 in 12 min 59 s, again at f2b7dc6, with the two new bench runs and the two new proofs, in 10 min 17 s, at 0110388 in 10 min 20 s, at 29f0bea, with the mended spine and its bench tests, in 12 min 4 s, and at 7ffd166, with the repeater stage outside the signed chain, in 10 min 30 s.
 
 The commits after eede22c add the own clock report (`make clock-report`, which judges nothing), two bench runs (`bist_fault` and `walks`, with a fault window in the behavioural memory models that only `bist_fault` opens), the directory proof on two mutants (`make formal-mutants`), a proof of the walker's held-state conditions (`make formal-walker`), and documents and records. None of them changes the RTL, the constraints or the flow, so the release build stands. The new runs passed on the synthesised and final netlists of that build at both levels (`gatesim`), and a whole sign-off run at 7953f92 on the release build gave SIGNOFF PASS at both levels again, with 28 and 29 checks and every recorded figure within 2% (`runs/mutants.rst`).
 
