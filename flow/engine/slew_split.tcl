@@ -1,12 +1,13 @@
 # Repeaters on nets still slow after the slew swap, with a local reroute
 #
-# This is slew_swap.tcl with a second step: a net still over SWAP_SLEW gets
-# a repeater halfway to its slow loads, and only the split nets are routed
-# again, keeping every other wire and guide. It is not part of the signed
-# chain. On e17 the router spent 40 minutes on its first iteration at 4
-# threads and ended with 70 M1 spacing markers between the rails and kept
-# clock wires near the clock pin, which it already reports on the input, so
-# the stage stopped at its marker check (runs/slew_split.rst).
+# It reads the swapped database. A net still over SWAP_SLEW gets a repeater
+# halfway to its slow loads, and only the split nets are routed again,
+# keeping every other wire and guide. It is not part of the signed chain.
+# The run in the record also tried the SLVT swap first, which found nothing
+# left to swap. On e17 the router spent 40 minutes on its first iteration
+# at 4 threads and ended with 70 M1 spacing markers at kept clock wires,
+# most of them at the clock entry, which it already reports on the input,
+# so the stage stopped at its marker check (runs/slew_split.rst).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,26 +28,6 @@ proc worst_load_slew {net} {
     return $worst
 }
 
-set swapped 0
-foreach net [get_nets -hierarchical *] {
-    set slew [worst_load_slew $net]
-    if {$slew <= $::env(SWAP_SLEW)} {
-        continue
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        continue
-    }
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL twin]} {
-        continue
-    }
-    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
-    puts "slew swap: [get_full_name $inst] $master to $twin, [format %.1f $slew] to [format %.1f [worst_load_slew $net]] ps"
-    incr swapped
-}
-puts "slew swap: $swapped drivers swapped"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
