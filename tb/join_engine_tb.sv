@@ -6,6 +6,7 @@ module join_engine_tb;
   // Regulator model and run limits
   localparam realtime RAIL_RISE_NS = 1000.0;
   localparam realtime RAIL_FALL_NS = 500.0;
+  localparam realtime PCLK_PERIOD_NS = 10.0;
   localparam realtime WATCHDOG_NS = 1_500_000.0;
   localparam int IN_LINES = 32768;
   localparam int OUT_LINES = 131072;
@@ -123,7 +124,7 @@ module join_engine_tb;
     pclk = 1'b0;
     #3.3;
     forever begin
-      #5.0;
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -1945,6 +1946,9 @@ module join_engine_tb;
   // cycles of a fall, so these make each beat of A in turn the last one taken, at several phases.
   real batch_fall_offset [12] = '{-5.1, -4.45, -3.8, -3.15, -2.5, -1.85, -1.2, -0.55, 0.1, 0.75, 1.4, 2.05};
 
+  // presetn falls this many ns after a pclk edge. Just after an edge the ENGINE_ON flop waits longest for it.
+  real presetn_phase [4] = '{0.2, 2.5, 5.0, 9.5};
+
   task automatic drop_rail(input string what);
     output_lossy = 1'b1;
     rail_force_low = 1'b1;
@@ -2099,6 +2103,60 @@ module join_engine_tb;
     for (int variant = 0; variant < 2; variant++) begin
       fault_in_drain(variant == 1);
     end
+
+    // pwr_good lost while on, then presetn alone at four pclk phases
+    foreach (presetn_phase[i]) begin
+      presetn_after_fault(presetn_phase[i]);
+    end
+  endtask
+
+  // presetn of minimum length after a fault with ENGINE_ON 1 and the rail down for more than the off time. It
+  // clears FAULT and ENGINE_ON together, so pwr_req must stay low throughout, and ENGINE_ON 1 then powers up.
+  task automatic presetn_after_fault(input realtime phase);
+    string what;
+    realtime fell_at;
+    logic [31:0] value;
+    what = $sformatf("presetn %0.1f ns after a pclk edge, after a fault", phase);
+    drop_rail(what);
+    expect_status(FAULT | ON, FAULT, what);
+    sink_ready_percent = 100;
+    repeat (200) @(negedge clk);
+    scoreboard_clear();
+    output_lossy = 1'b0;
+    rail_force_low = 1'b0;
+    #1000;
+    if (pwr_good !== 1'b0 || pwr_req !== 1'b0) begin
+      fail($sformatf("%s: the rail is not down before presetn (pwr_good %b, pwr_req %b)", what, pwr_good, pwr_req));
+    end
+
+    @(posedge pclk);
+    #(phase);
+    fell_at = $realtime;
+    fork
+      begin
+        presetn = 1'b0;
+        #(2 * PCLK_PERIOD_NS);
+        presetn = 1'b1;
+      end
+      begin
+        while ($realtime - fell_at < 3_000) begin
+          @(negedge clk);
+          if (pwr_req !== 1'b0) begin
+            fail($sformatf("%s: pwr_req rose %0.1f ns after presetn fell, with ENGINE_ON cleared by it", what,
+                           $realtime - fell_at));
+            break;
+          end
+        end
+      end
+    join
+
+    apb_read(CTRL, value);
+    if (value != 32'h0) begin
+      fail($sformatf("%s: CTRL reads %h after presetn", what, value));
+    end
+    expect_status(FAULT | ON | BUSY, 0, what);
+    power_up(what);
+    run_case("small");
   endtask
 
   // Batch A is four beats of builds at one beat a cycle with nothing behind it, and the rail falls `offset` ns

@@ -137,7 +137,10 @@ module engine_control (
     engine_off_seen <= engine_off_clk;
   end
 
-  assign fault_clear = engine_off_clk != engine_off_seen || !presetn_clk_reset_n;
+  // The presetn bridge arrives before the ENGINE_ON = 0 that the same reset sets
+  // on pclk, so presetn clears FAULT only once that 0 has reached clk. Otherwise
+  // the sequencer would see ENGINE_ON 1 with FAULT clear and raise pwr_req.
+  assign fault_clear = engine_off_clk != engine_off_seen || (!presetn_clk_reset_n && !engine_on_clk);
 
   // Register file
   register_file u_register_file (
