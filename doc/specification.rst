@@ -104,7 +104,7 @@ The clamp enable is the sequencer's flop AND NOT ``scan_mode``, and ``pwr_req`` 
 Test
 ----
 
-A test clock mux at the root of the ``clk`` tree and another at the ``pclk`` tree select ``scan_clk`` when ``scan_mode`` is high. Every clock gate is an ``ICGx1_ASAP7_75t_R`` in the RTL, and the flow swaps each ``clk`` gate for an SLVT one of the same function (see Clock tree). Its test enable follows ``scan_en``, which is a buffered net and never registered. The 16 top chains each run through one of the two chains of one partition and then through spine flops. Chain j starts at ``scan_in[j]``, passes chain j mod 2 of partition j/2 and that partition's station clamp, then about 814 spine flops, and leaves on ``scan_out[j]``. Every chain ends on a spine flop, which reset sets, so ``scan_out`` is never unknown in functional mode. A partition chain ends on a flop that reset leaves alone. Inside a spine segment the flops of one clock gate form one run, and the 161 ``pclk`` flops lead the spine segments of the chains they fall in. The synchroniser flops are left out. Each partition has two chains of 2,780 and 2,781 flops, split at the median x of its flops. They are stitched by location after global placement, so that CI can check them, and reordered after the clock tree, leaf net by leaf net, with the same flops and ends. A location order alone puts most neighbours on different branches of the tree, and each such shift path needed a hold buffer. Every scan flop is an SDFH cell, which has only an inverted output, so each stage inverts the shifted bit. The flow writes each chain's order to ``scan_chains.txt`` beside its database. Every partition runs a memory BIST, a march test over its six macros, when the sequencer starts it on a command from the register file. Each macro's read word is compared beside the macro, where a fail flag is set on a mismatch, and ``status_bist_fail`` is the OR of the six flags, registered. It rises two cycles after a macro returns a failing word and holds until the next BIST starts.
+A test clock mux at the root of the ``clk`` tree and another at the ``pclk`` tree select ``scan_clk`` when ``scan_mode`` is high. Every clock gate is an ``ICGx1_ASAP7_75t_R`` in the RTL, and the flow swaps each ``clk`` gate for an SLVT one of the same function (see Clock tree). Its test enable follows ``scan_en``, which is a buffered net and never registered. The 16 top chains each run through one of the two chains of one partition and then through spine flops. Chain j starts at ``scan_in[j]``, passes chain j mod 2 of partition j/2 and that partition's station clamp, then about 814 spine flops, and leaves on ``scan_out[j]``. Every chain ends on a spine flop, which reset sets, so ``scan_out`` is never unknown in functional mode. A segment cut by location that holds no such flop takes the nearest one from a segment that has several. A partition chain ends on a flop that reset leaves alone. Inside a spine segment the flops of one clock gate form one run, and the 161 ``pclk`` flops lead the spine segments of the chains they fall in. The synchroniser flops are left out. Each partition has two chains of 2,780 and 2,781 flops, split at the median x of its flops. They are stitched by location after global placement, so that CI can check them, and reordered after the clock tree, leaf net by leaf net, with the same flops and ends. A location order alone puts most neighbours on different branches of the tree, and each such shift path needed a hold buffer. Every scan flop is an SDFH cell, which has only an inverted output, so each stage inverts the shifted bit. The flow writes each chain's order to ``scan_chains.txt`` beside its database. Every partition runs a memory BIST, a march test over its six macros, when the sequencer starts it on a command from the register file. Each macro's read word is compared beside the macro, where a fail flag is set on a mismatch, and ``status_bist_fail`` is the OR of the six flags, registered. It rises two cycles after a macro returns a failing word and holds until the next BIST starts.
 
 Floorplan
 ---------

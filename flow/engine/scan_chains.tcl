@@ -141,7 +141,8 @@ dict for {root count} $domains {
 # The flops are cut into four groups by x, one for each column of
 # partitions, and each group into a south and a north half by y. Each half
 # is cut by x again into the segments for the partition's chains 0 and 1,
-# so every segment holds the same number of flops to within one.
+# so every segment holds the same number of flops to within one before the
+# move below.
 set segments [dict create]
 set column 0
 foreach group [cut $flops 4 1] {
@@ -156,6 +157,44 @@ foreach group [cut $flops 4 1] {
         incr row
     }
     incr column
+}
+
+# Every chain ends on a flop that the reset sets (see below), so a segment
+# without one takes the nearest such flop from a segment that has several.
+# Synthesis names a register with a synchronous reset $_SDFF*.
+proc reset_flop {flop} {
+    return [string match {*$_SDFF*} [[lindex $flop 0] getName]]
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [dict get $segments $chain]
+    if {[llength [lmap flop $members {expr {[reset_flop $flop] ? $flop : [continue]}}]] > 0} {
+        continue
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+    set best ""
+    dict for {donor donor_members} $segments {
+        set candidates [lmap flop $donor_members {expr {[reset_flop $flop] ? $flop : [continue]}}]
+        if {[llength $candidates] < 2} {
+            continue
+        }
+        foreach flop $candidates {
+            set distance [expr {abs([lindex $flop 1] - $centre_x) + abs([lindex $flop 2] - $centre_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $donor $flop]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan chains: chain $chain has no flop with a reset, and no other segment can give one"
+    }
+    lassign $best distance donor flop
+    set donor_members [dict get $segments $donor]
+    set index [lsearch -exact $donor_members $flop]
+    dict set segments $donor [lreplace $donor_members $index $index]
+    dict lappend segments $chain $flop
+    puts "scan chains: chain $chain takes [[lindex $flop 0] getName] from chain $donor, [expr {$distance / $dbu}] um from its centre"
 }
 
 # Order within a segment
@@ -188,11 +227,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # The chain ends on a flop that the reset sets, so that scan_out is known
-    # in functional mode from the first reset on. Synthesis names a register
-    # with a synchronous reset $_SDFF*.
+    # in functional mode from the first reset on
     set reset_index -1
     for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-        if {[string match {*$_SDFF*} [[lindex $ordered $index 0] getName]]} {
+        if {[reset_flop [lindex $ordered $index]]} {
             set reset_index $index
             break
         }
