@@ -6,7 +6,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ## Status
 
-**Status: SIGNOFF PASS at both levels on the mended build e18, and nothing is pending.** The project's own scripts pass on it too. The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
+**Status: the spine changed after e18 (80da97b: `presetn` clears `FAULT` only once the `ENGINE_ON` = 0 that it sets has reached clk, so that it never starts a power request). The layout and sign-off figures below are of e18, whose spine predates that change, and the top has not yet been signed off with it.** e18 passed sign-off at both levels, with nothing pending. The project's own scripts pass on it too. The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
 
 Six defects of the spine were mended after release 1.0 (commits 0317ace to 29f0bea, `runs/spine_mend.rst`): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. Each has a bench test that fails on the spine of release 1.0 and passes on the mended one. The partition is unchanged. The top was laid out again by a new run of the flow rather than an ECO, since a logic change of this size touches every unit of the control block.
 
