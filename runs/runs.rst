@@ -646,5 +646,15 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - 0 (clean in the round's 8th iteration)
      - 48,852 spine cells; worst signal slew 288.5 ps at SS; insertion 563.4 ps, skew 84.6 ps
      - ``route_slew.rst``
+   * - e19
+     - ``join_engine`` with the presetn mend, a new run of the flow from synthesis with p24 r3 inside, closure round (19 long nets buffered) and swap (no driver changed)
+     - sign-off, SIGNOFF FAIL on ``levels`` alone (28 passed), the partition's verdict older than the spine change
+     - +7.0 (flat +2.3 inside a partition)
+     - 0
+     - +5.3
+     - 0
+     - 0 (clean in the round's 9th iteration)
+     - 48,743 spine cells; worst signal slew 291.9 ps at SS; insertion 563.5 ps, skew 83.0 ps
+     - ``presetn_fault.rst``
 
 Two records are not flow runs: ``mutants.rst`` (bench runs and proofs for the mutants that survived release 1.0) and ``handoff.rst`` (hand-off views and the Liberty read-back).

@@ -4,19 +4,19 @@ join_engine,bench_probe_start_ns,2624
 join_engine,bench_result_row_use,0.9806
 join_engine,bench_single_partition_tuples_per_cycle,1
 join_engine,bench_tuples_per_cycle,4
-join_engine,cell_area_um2,8613.34
+join_engine,cell_area_um2,8615.73
 join_engine,core_area_um2,216722
 join_engine,die_area_um2,218903
 join_engine,excepted_endpoints,664
 join_engine,exceptions,15
-join_engine,hold_slack_ns,0.002983
+join_engine,hold_slack_ns,0.005302
 join_engine,max_delays_ns,1
 join_engine,period_ns,1
-join_engine,power_mw,284.957
-join_engine,setup_slack_ns,0.010789
-join_engine,synth_cells,40612
+join_engine,power_mw,284.958
+join_engine,setup_slack_ns,0.007003
+join_engine,synth_cells,40517
 join_engine,timed_endpoints,85042
-join_engine,wire_length_um,815405
+join_engine,wire_length_um,803936
 join_partition,bench_probe_end_ns,3416
 join_partition,bench_probe_start_ns,2624
 join_partition,bench_result_row_use,0.9806

@@ -6,18 +6,17 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ## Status
 
-**Status: the spine changed after e18 (80da97b: `presetn` clears `FAULT` only once the `ENGINE_ON` = 0 that it sets has reached clk, so that it never starts a power request). The layout and sign-off figures below are of e18, whose spine predates that change, and the top has not yet been signed off with it.** e18 passed sign-off at both levels, with nothing pending. The project's own scripts pass on it too. The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
+**Status: the top with the current spine (e19) has passed every check of the sign-off command except `levels`, and the project's own scripts pass on it. It is not yet signed off.** `levels` failed because the partition's sign-off verdict predates the last spine change (both levels share one file list). The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
 
-Six defects of the spine were mended after release 1.0 (commits 0317ace to 29f0bea, `runs/spine_mend.rst`): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. Each has a bench test that fails on the spine of release 1.0 and passes on the mended one. The partition is unchanged. The top was laid out again by a new run of the flow rather than an ECO, since a logic change of this size touches every unit of the control block.
+Seven defects of the spine were mended after release 1.0, each with a bench test that fails on the old spine and passes on the mended one. Six are in `runs/spine_mend.rst` (0317ace to 29f0bea): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. The seventh is a power request raised by `presetn` alone after a fault while on (80da97b, `runs/presetn_fault.rst`). The partition is unchanged.
 
-The first layout of the mended top (e17) failed sign-off on one pin at 321.1 ps of slew at SS against 320 ps. The closure round routes every signal net again, while its repairs read the old wires' extraction, and the new route had put that net on M2. The round now buffers every long net that its new global route reads over 240 ps (5dc5c81, `runs/route_slew.rst`). Its result, e18, is built on e17's routed base by `make engine-eco` at 5dc5c81, and `make -j 2 -k engine-signoff own-signoff-checks` in the same build gave:
+The top with all seven mends, e19, is a new run of the flow from synthesis at d841fe6, with p24 r3 in every instance (`make engine-eco`, then `make -j 2 -k engine-signoff own-signoff-checks`, `runs/presetn_fault.rst`):
 
-- `join_engine` (e18, with p24 r3 in every instance): SIGNOFF PASS, 29 checks passed (lock and levels among them); not applicable: frozen, antenna, rebuilt, faults, record (written, not compared). Then `make check-ir-sum` passed.
-- `join_partition` (p24 r3, rebuilt from this tree with an empty build folder, `runs/spine_mend.rst`): SIGNOFF PASS, 28 checks passed, with the figures of release 1.0.
+- `join_engine` (e19): 28 checks passed; failed: `levels`, as above. Then `make check-ir-sum` passed.
+- `join_partition` (p24 r3, rebuilt from this tree's partition RTL and flow with an empty build folder, `runs/spine_mend.rst`): SIGNOFF PASS, 28 checks passed, before the last spine change.
 - Own scripts on the final databases: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
-- `make release` (the release bars, each level in a folder of its own, after the recorded run): SIGNOFF PASS at both levels, the partition with 29 checks and the top with 30, `record` among them (19 and 20 figures within 2% of `runs/signoff.csv`).
 
-These runs were made in a build folder whose stages up to the top's base route date from e61f9c0, with the same RTL, constraints and flow as 5dc5c81 for those stages, and not from one `make signoff` of a clean checkout. `runs/signoff.csv` holds the figures of these runs. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at f064c85 in 14 min 13 s, and the commits after it change documents only.
+`runs/signoff.csv` holds the top's figures of e19 and the partition's of p24 r3. `make release` has not been run on e19. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at d841fe6 in 15 min 44 s.
 
 ## Release 1.0
 
@@ -25,9 +24,9 @@ Release 1.0 is the build of commit eede22c, with the spine as it was before the 
 
 ## Targets
 
-Figures of the mended build from the sign-off runs and own scripts named under Status (`runs/route_slew.rst`, `runs/spine_mend.rst`, `runs/signoff.csv`), and of release 1.0 from `make signoff` at eede22c (`runs/make_signoff.rst`). Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10% on the memories and 30 ps setup and 8 ps hold uncertainty, on extracted parasitics.
+Figures of the current build from the sign-off runs and own scripts named under Status (`runs/presetn_fault.rst`, `runs/spine_mend.rst`, `runs/signoff.csv`), and of release 1.0 from `make signoff` at eede22c (`runs/make_signoff.rst`). Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10% on the memories and 30 ps setup and 8 ps hold uncertainty, on extracted parasitics.
 
-| Target | Limit | Mended build: p24 r3 and e18 | Release 1.0: p24 r3 and e16 r1b |
+| Target | Limit | Current build: p24 r3 and e19 | Release 1.0: p24 r3 and e16 r1b |
 |---|---|---|---|
 | Throughput, `bench_tuples_per_cycle` | at least 3.95 | 4.0000 (bench `workload`) | 4.0000 |
 | Partition setup at SS | 0 ps | +2.1 ps (walker `read_address[0]` to `compare_key[24]`) | +2.1 ps |
@@ -38,26 +37,26 @@ Figures of the mended build from the sign-off runs and own scripts named under S
 | Partition DRC, LVS, router markers | none | none | none |
 | Partition IR drop | 0.8% share | 0.68% at 31.82 mW | 0.68% at 31.82 mW |
 | Partition sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks |
-| Top setup at SS | 0 ps | +10.8 ps (`s_axis_tvalid` to the ingress skid gate) | +0.8 ps |
-| Top hold, every mode and corner | 0 ps | +3.0 ps (FF, every mode) | +1.4 ps (shift at FF) |
-| Flat timing of both levels | 0 ps | setup +2.3 ps (inside a partition), hold +3.0 ps, every mode (`make flat-timing`) | setup +0.8 ps, hold +2.0 ps |
-| Top clock slew at TT | at most 60 ps | 43.0 ps | 41.8 ps |
-| Top port skew | at most 50 ps | 14.0 ps on the `clk` ports, 33.8 ps at worst (`scan_clk`, shift) | 36.8 ps |
-| Top signal slew at SS | at most 320 ps | 288.5 ps | 306.8 ps |
+| Top setup at SS | 0 ps | +7.0 ps (`m_axis_tready` to the egress skid gate) | +0.8 ps |
+| Top hold, every mode and corner | 0 ps | +5.3 ps (FF, every mode) | +1.4 ps (shift at FF) |
+| Flat timing of both levels | 0 ps | setup +2.3 ps (inside a partition), hold +5.3 ps, every mode (`make flat-timing`) | setup +0.8 ps, hold +2.0 ps |
+| Top clock slew at TT | at most 60 ps | 34.9 ps | 41.8 ps |
+| Top port skew | at most 50 ps | 19.4 ps on the `clk` ports, 27.6 ps at worst (`scan_clk`, shift, FF) | 36.8 ps |
+| Top signal slew at SS | at most 320 ps | 291.9 ps | 306.8 ps |
 | Top DRC, LVS, router markers | none | none | none |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks |
-| Clock insertion delay | at most 600 ps | 563.4 ps (`make check-clock`) | 574.5 ps |
-| Clock skew | at most 100 ps | 84.6 ps | 93.3 ps |
-| Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (top share 1.6%) | top 1.17% VDD, 1.54% VDD_JN, 1.18% VSS at 284.96 mW; 1.77% to 2.21% at a partition (`make check-ir-sum`) | top 1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.8 mW; 1.77% to 2.21% |
+| Top sign-off | SIGNOFF PASS | FAIL on `levels` alone, 28 checks passed | PASS, 28 checks |
+| Clock insertion delay | at most 600 ps | 563.5 ps (`make check-clock`) | 574.5 ps |
+| Clock skew | at most 100 ps | 83.0 ps | 93.3 ps |
+| Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (top share 1.6%) | top 1.22% VDD, 1.54% VDD_JN, 1.13% VSS at 284.96 mW; 1.77% to 2.21% at a partition (`make check-ir-sum`) | top 1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.8 mW; 1.77% to 2.21% |
 | Power-off acceptance | no unknown, joins match | pass: 0 of 13,089 spine flops unknown over 906 cycles, 3 batches matched after power-up | pass |
 | Scan shift through every chain | pass | pass: 16 top chains (231,220 bits), 2 partition chains (22,372 bits) | pass |
 | Four-state reset | no unknown | pass: 1,419 cycles, 0 errors | pass |
 | Gate-level benches | pass | pass at both levels (`gatesim`, 24 items each) | pass (20 items each) |
 | Partition utilisation | 52% | 52.0% at placement, 53.8% routed | same |
 | Channels | at most 12 um | 11.976 to 12.000 um | same |
-| SLVT share | at most 35% | 17.6% partition, 18.1% spine, 17.7% in all | 17.9% in all |
+| SLVT share | at most 35% | 17.6% partition, 18.5% spine, 17.8% in all | 17.9% in all |
 | Partition cells | about 24,000 (corrected plan) | 24,212 synthesised, 25,783 placed | same |
-| Spine cells | about 39,000 (corrected plan) | 40,612 synthesised, 48,852 placed | 40,221, 48,070 |
+| Spine cells | about 39,000 (corrected plan) | 40,517 synthesised, 48,743 placed | 40,221, 48,070 |
 | Macros | 48 | 48 (6 per partition) | 48 |
 | Mutants, partition (all, control) | 85%, 70% | 90%, 85% | 90%, 80% |
 | Mutants, top (all, control) | 85%, 70% | 100%, 90% | 93.3%, 90% |
@@ -67,23 +66,24 @@ The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, th
 
 ## Hand-off
 
-`make handoff` writes the 27 views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of each mode, UPF) with a generated manifest into `build/handoff/` from the final databases, and `make ir-maps` draws the static drop of each supply net from the sign-off runs into `build/ir_maps/`. Both ran on e18 and p24 r3: the manifest gives both levels SIGNOFF PASS on the databases that the runs judged, and the top's slow Liberty agreed with the routed top within 1.30 ps at all 870 stream port bits (`runs/handoff.rst`). The IR maps of both levels are committed as `runs/ir_*.svg`, at the workload's power. `doc/integration.rst` is the integration note for the chip team.
+`make handoff` writes the 27 views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of each mode, UPF) with a generated manifest into `build/handoff/` from the final databases, and `make ir-maps` draws the static drop of each supply net from the sign-off runs into `build/ir_maps/`. The committed hand-off record (`runs/handoff.rst`) and IR maps (`runs/ir_*.svg`) are of e18 and p24 r3, and have not yet been written from e19. `doc/integration.rst` is the integration note for the chip team.
 
 ## RTL freeze
 
-The RTL was frozen at commit e827580. Its spine changed after that in the mend above (0317ace and 29f0bea), and the partition's RTL has not changed. The frozen outlines are 644.856 x 339.46 um for the top die and 146.232 x 134.73 um for the partition die (core 144.072 x 132.57 um).
+The RTL was frozen at commit e827580. Its spine changed after that in the mends above (0317ace, 29f0bea and 80da97b), and the partition's RTL has not changed. The frozen outlines are 644.856 x 339.46 um for the top die and 146.232 x 134.73 um for the partition die (core 144.072 x 132.57 um).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels with the spine mend, the self-checking testbench (twelve runs, all passing, on the RTL and on both netlists of e18 and p24 r3), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the clock tree at both levels within the insertion and skew limits, SIGNOFF PASS at both levels on the mended build (in an existing build folder, see Open), its hand-off views, IR maps and integration notes, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input. No item is pending, and `signoff/pending` is removed.
+Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels with the spine mends, the self-checking testbench (twelve runs, all passing, on the RTL and on both netlists of e19 and p24 r3), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the clock tree at both levels within the insertion and skew limits, the layout of e19, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
 
-The repeater stage `make engine-slew-split` (`flow/engine/slew_split.tcl`, `runs/slew_split.rst`) is not needed by e18. It stays in the tree outside the signed chain and CI, and it ran at 6466fc6 on e17.
+The repeater stage `make engine-slew-split` (`flow/engine/slew_split.tcl`, `runs/slew_split.rst`) is not needed by e19. It stays in the tree outside the signed chain and CI, and it ran at 6466fc6 on e17.
 
 Open:
-- The sign-off runs of the mended build were made in a build folder that kept the top's stages up to its base route from e61f9c0, not in one `make signoff` of a clean checkout (about 5 h).
+- The top e19 is not signed off: its run failed `levels` alone, since the partition's verdict predates the spine change of 80da97b. The hand-off views and IR maps have not been written from e19.
+- The sign-off runs were made in an existing build folder, not in one `make signoff` of a clean checkout (about 5 h).
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
-- The thinnest margins are setup +2.1 ps inside the partition (walker `read_address[0]` to `compare_key[24]`, +2.3 ps in flat timing) and hold +3.0 ps at the top (FF). The closure round does not repair setup again after it moves the far registers.
+- The thinnest margins are setup +2.1 ps inside the partition (walker `read_address[0]` to `compare_key[24]`, +2.3 ps in flat timing) and hold +5.3 ps at the top (FF). The closure round does not repair setup again after it moves the far registers.
 - Eight mutants of the sign-off samples still survive every bench run (`runs/mutants.rst`). The bench run `bist_fault` catches three of the eleven that survived release 1.0's runs, and `walks` catches none. The directory proof shows that two of the eight change nothing that a partition sends (`make formal-mutants`), and the walker proof (`make formal-walker`) shows that the conditions in which two walker mutants act are unreachable. The other four change the partition's ports or the walker's timing only in ways the engine's ports do not show or the interface does not bound: `table_ready` during a clear, `status_bist_done` at the start of the clear after a BIST, the ingress count in `busy`, and a held offset that delays a probe's start by one cycle. They stay listed with their reasons.
 
 ## Tools
