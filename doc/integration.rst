@@ -6,7 +6,7 @@ Integration notes
 Which build to take
 -------------------
 
-The hand-off is the mended build: the partition p24 r3 and the top e18 with p24 r3 in every instance. e18 carries the spine mend made after release 1.0 and was laid out again by the flow at commit 5dc5c81 (``runs/spine_mend.rst``, ``runs/route_slew.rst``). Both levels passed the sign-off command with SIGNOFF PASS, and the project's own checks passed on them; nothing is pending. Every figure below is from that build unless it names another.
+The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). The project's own checks passed on both levels. Every figure below is from that build unless it names another.
 
 Release 1.0 (the top e16 r1b, commit eede22c, ``runs/make_signoff.rst``) has the spine before the mend, and its figures stay in its records.
 
@@ -148,9 +148,9 @@ The limit is a static drop of 3% at 1.25 times the power of the sustained probe 
 =======================================  =====  =======================================  =======================================
 Figure                                   Limit  Measured                                 Record
 =======================================  =====  =======================================  =======================================
-Top drop on ``VDD``                      1.6%   1.17% (8.16 mV)                          top sign-off, ``runs/route_slew.rst``
-Top drop on ``VDD_JN``                   1.6%   1.54% (10.75 mV, at ``u_partition_6``)   top sign-off
-Top drop on ``VSS``                      1.6%   1.18% (8.28 mV)                          top sign-off
+Top drop on ``VDD``                      1.6%   1.22% (8.53 mV)                          top sign-off, ``runs/presetn_fault.rst``
+Top drop on ``VDD_JN``                   1.6%   1.54% (10.8 mV, at ``u_partition_6``)    top sign-off
+Top drop on ``VSS``                      1.6%   1.13% (7.94 mV)                          top sign-off
 Partition's own drop                     0.8%   0.68% (4.74 mV)                          partition sign-off
 ``VDD_JN`` at a partition, summed        2.4%   1.77% to 2.21%                           ``make check-ir-sum``
 Power on the workload, top               none   285.0 mW                                 ``runs/signoff.csv``
@@ -178,7 +178,7 @@ engine off      on            off           closed          ``clk`` and ``pclk``
 scan shift      on            on            forced open     ``scan_clk`` through the test muxes
 ==============  ============  ============  ==============  ========================================
 
-The acceptance case was simulated on the final netlists of e18 and p24 r3 (``make power-off-sim``). The engine was powered off while idle with every partition output forced unknown and powered up again. No top output and none of the 13,089 spine flops went unknown over the 906 cycles watched, and three batches after power-up matched the reference model. In that run the regulator model raised ``pwr_good`` 200 ns after ``pwr_req`` and dropped the rail 100 ns after ``pwr_req`` fell.
+The acceptance case was simulated on the final netlists of e19 and p24 r3 (``make power-off-sim``). The engine was powered off while idle with every partition output forced unknown and powered up again. No top output and none of the 13,089 spine flops went unknown over the 906 cycles watched, and three batches after power-up matched the reference model. In that run the regulator model raised ``pwr_good`` 200 ns after ``pwr_req`` and dropped the rail 100 ns after ``pwr_req`` fell.
 
 Power sequence
 --------------
@@ -241,15 +241,15 @@ In the new tree, the trunk runs from the corner up the west channel and east alo
 The chip's tree must balance its own flops against the block's insertion delay, that is the arrival of ``clk`` at the block's registers after the ``clk`` pin. Figures are from ``make check-clock`` at SS over all 57,471 ``clk`` sinks of both levels. The latency of a sink is taken midway between its early and late arrival, and the insertion is the largest late arrival.
 
 ====================================  ====================================  ====================================
-Figure                                e18 with p24 r3                       Release 1.0 (e16 r1b, p24 r3)
+Figure                                e19 with p24 r3                       Release 1.0 (e16 r1b, p24 r3)
 ====================================  ====================================  ====================================
-Sink latency, spine                   441.6 to 526.2 ps                     442.6 to 528.3 ps
-Sink latency, memory clock pins       477.4 to 507.2 ps                     489.6 to 527.4 ps
-Sink latency, partition registers     461.3 to 515.7 ps                     473.5 to 535.9 ps
+Sink latency, spine                   443.1 to 526.1 ps                     442.6 to 528.3 ps
+Sink latency, memory clock pins       472.0 to 511.6 ps                     489.6 to 527.4 ps
+Sink latency, partition registers     455.8 to 520.2 ps                     473.5 to 535.9 ps
 Partition tree, after its pin         193.7 ps mean at SS, 45.2 ps of skew  same
-Insertion delay (limit 600 ps)        563.4 ps                              574.5 ps
-Skew (limit 100 ps)                   84.6 ps                               93.3 ps
-Record                                ``runs/route_slew.rst``               ``runs/make_signoff.rst``
+Insertion delay (limit 600 ps)        563.5 ps                              574.5 ps
+Skew (limit 100 ps)                   83.0 ps                               93.3 ps
+Record                                ``runs/presetn_fault.rst``            ``runs/make_signoff.rst``
 ====================================  ====================================  ====================================
 
 ``make clock-report`` gives the same figures for the other clocks and corners, on the databases of e18 and p24 r3. The specification limits only ``clk``, so these are for the chip's own balancing and are not judged:
@@ -267,9 +267,9 @@ Clock           Mode     Corner  Sinks   Latency (ps)    Insertion (ps)  Skew (p
 
 ``pclk`` enters in the APB band and is buffered down the west edge to its test mux at the southwest corner before it reaches its 170 flops, so its path is longer than that of ``clk``. In shift, ``scan_clk`` reaches every ``clk`` and ``pclk`` flop through the two test muxes, so it has 170 more sinks than ``clk``.
 
-The port budgets count from the mean ``clk`` arrival at the spine's registers, which the sign-off run computes at run time as the constraints do: 495.9 ps at SS, 398.5 ps at TT and 347.2 ps at FF for ``clk``, and 607.4 ps at SS for ``pclk``. The stream port registers arrive within 13.7 ps of that mean at SS (the port skew check). So a chip flop that launches a stream input should be clocked about 496 ps after the ``clk`` pin at SS, or the chip must take the difference out of its budget.
+The port budgets count from the mean ``clk`` arrival at the spine's registers, which the sign-off run computes at run time as the constraints do: 494.1 ps at SS, 396.5 ps at TT and 345.1 ps at FF for ``clk``, and 606.0 ps at SS for ``pclk``. The stream port registers arrive within 19.4 ps of that mean at SS (the port skew check). So a chip flop that launches a stream input should be clocked about 494 ps after the ``clk`` pin at SS, or the chip must take the difference out of its budget.
 
-The clock slew at TT is 43.0 ps at the top and 43.5 ps in the partition, against a limit of 60 ps.
+The clock slew at TT is 34.9 ps at the top and 43.5 ps in the partition, against a limit of 60 ps.
 
 Resets
 ------
@@ -347,7 +347,7 @@ Each budget is the part of the cycle that the chip may use outside the block. It
      -
      - asynchronous, wire bounded at 1 ns, no hold check
 
-``scan_mode`` is static through a test. The top meets setup by 10.8 ps at SS (``s_axis_tvalid`` to the ingress skid gate's enable) and hold by 3.0 ps at FF, in every mode and corner, and flat timing of both levels passes (setup +2.3 ps inside a partition, hold +3.0 ps). The top's port skew is 14.0 ps on the ``clk`` ports at its worst and 33.8 ps on ``scan_clk`` in shift, and the partition's 25.4 ps, against 50 ps.
+``scan_mode`` is static through a test. The top meets setup by 7.0 ps at SS (``m_axis_tready`` to the egress skid gate's enable) and hold by 5.3 ps at FF, in every mode and corner, and flat timing of both levels passes (setup +2.3 ps inside a partition, hold +5.3 ps). The top's port skew is 19.4 ps on the ``clk`` ports at its worst and 27.6 ps on ``scan_clk`` in shift at FF, and the partition's 25.4 ps, against 50 ps.
 
 For a reuse of ``join_partition`` on its own, its inputs have a budget of 300 ps with a minimum of 5 ps, and its outputs 350 ps with a minimum of 0 ps, against its ``clk``. In shift these become 3.0 ns and 3.5 ns of the 10 ns period. Their derivation is in ``specification.rst`` (Port budgets).
 
@@ -368,11 +368,11 @@ Whole top chain         3,596 to 3,598 flops (table below)
 Top chains                         Flops
 =================================  ======
 0, 2, 4, 6, 8, 10, 12, 14          3,596
-1, 3, 5                            3,597
-7, 9, 11, 13, 15                   3,598
+3, 5, 9                            3,597
+1, 7, 11, 13, 15                   3,598
 =================================  ======
 
-The lengths are from ``scan_chains.txt`` of e18, which is written beside each final netlist and gives every chain's flops in order. The 16 chains hold 57,549 flops, 44,488 in the partitions and 13,061 in the spine. Chains 1, 3 and 5 end inverted: they pass an odd number of SDFH stages between ``scan_in`` and ``scan_out``, and the others an even number. The synchroniser flops are left out of the chains. Every scan flop is an SDFH cell, which has only an inverted output, so every stage inverts the shifted bit.
+The lengths are from ``scan_chains.txt`` of e19, which is written beside each final netlist and gives every chain's flops in order. The 16 chains hold 57,549 flops, 44,488 in the partitions and 13,061 in the spine. Chains 3, 5 and 9 end inverted: they pass an odd number of SDFH stages between ``scan_in`` and ``scan_out``, and the others an even number. The synchroniser flops are left out of the chains. Every scan flop is an SDFH cell, which has only an inverted output, so every stage inverts the shifted bit.
 
 ``scan_mode`` selects ``scan_clk`` at both test clock muxes and forces the clamps open and ``pwr_req`` high. ``scan_en`` selects the shift path of every scan flop and is also the test enable of every clock gate, so every gated clock runs during shift. It is a buffered net and never registered.
 
@@ -391,7 +391,7 @@ The lengths are from ``scan_chains.txt`` of e18, which is written beside each fi
 
 The RTL wrapper uses the RVT ``AO22x2``, and the clock tree script swaps it for its SLVT twin. The muxes are plain AO22 gates and not glitch-free, so ``scan_mode`` should change only while the clocks are stopped. The constraints assume that the clocks which a mux leaves unselected are held low by the board or the tester. In the shift simulation ``scan_mode``, ``scan_en``, ``pwr_good``, ``rst_n`` and ``presetn`` are held high and ``clk`` and ``pclk`` low.
 
-The sign-off modes are functional, engine off and shift. Capture, with ``scan_mode`` high and ``scan_en`` low, is timed only in the flow's own constraint mode, in which both scan pins are free, and it has no sign-off mode of its own. No ATPG patterns have been generated, so the fault coverage is not yet measured. The shift simulation through every chain passed on the final netlists of e18 and p24 r3, on the 16 top chains (231,220 bits) and on the 2 partition chains (22,372 bits).
+The sign-off modes are functional, engine off and shift. Capture, with ``scan_mode`` high and ``scan_en`` low, is timed only in the flow's own constraint mode, in which both scan pins are free, and it has no sign-off mode of its own. No ATPG patterns have been generated, so the fault coverage is not yet measured. The shift simulation through every chain passed on the final netlists of e19 and p24 r3, on the 16 top chains (231,220 bits) and on the 2 partition chains (22,372 bits).
 
 Memory BIST
 -----------
@@ -431,13 +431,13 @@ What is open
      - Record
    * - Sign-off of the mended build
      - SIGNOFF PASS at both levels; the top's stages up to its base route were kept from an earlier build of the same flow; ``make release`` passed at both levels
-     - ``runs/route_slew.rst``
+     - ``runs/presetn_fault.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)
      -
    * - Margins
-     - setup +2.1 ps at SS inside the partition (+10.8 ps at the top), hold +3.0 ps at FF at the top: a real macro or a new extraction needs both levels timed again
-     - ``runs/route_slew.rst``
+     - setup +2.1 ps at SS inside the partition (+7.0 ps at the top), hold +5.3 ps at FF at the top: a real macro or a new extraction needs both levels timed again
+     - ``runs/presetn_fault.rst``
 
 These figures are not measured, and the chip team should not assume a value for them:
 

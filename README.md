@@ -6,14 +6,14 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ## Status
 
-**Status: the top with the current spine (e19) has passed every check of the sign-off command except `levels`, and the project's own scripts pass on it. It is not yet signed off.** `levels` failed because the partition's sign-off verdict predates the last spine change (both levels share one file list). The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
+**Status: the partition has SIGNOFF PASS on this tree. The top with the current spine (e19) has passed every check of the sign-off command, but not in one run, so it is not yet signed off.** Its full run passed 28 checks and failed `levels` alone, because that check read a partition verdict from before the last spine change (both levels share one file list). Once that stale folder was moved out of the build, a run of `lock` and `levels` alone on the same databases passed. The project's own scripts pass on e19. The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
 
 Seven defects of the spine were mended after release 1.0, each with a bench test that fails on the old spine and passes on the mended one. Six are in `runs/spine_mend.rst` (0317ace to 29f0bea): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. The seventh is a power request raised by `presetn` alone after a fault while on (80da97b, `runs/presetn_fault.rst`). The partition is unchanged.
 
 The top with all seven mends, e19, is a new run of the flow from synthesis at d841fe6, with p24 r3 in every instance (`make engine-eco`, then `make -j 2 -k engine-signoff own-signoff-checks`, `runs/presetn_fault.rst`):
 
-- `join_engine` (e19): 28 checks passed; failed: `levels`, as above. Then `make check-ir-sum` passed.
-- `join_partition` (p24 r3, rebuilt from this tree's partition RTL and flow with an empty build folder, `runs/spine_mend.rst`): SIGNOFF PASS, 28 checks passed, before the last spine change.
+- `join_engine` (e19): two full runs, the second after the partition's, each passed 28 checks and failed `levels`; `make check-ir-sum` passed. `signoff run --only lock,levels` then passed (SIGNOFF PARTIAL).
+- `join_partition` (p24 r3, the partition RTL and flow of this tree): SIGNOFF PASS, 28 checks passed (`make -j 2 -k partition-signoff engine-signoff`).
 - Own scripts on the final databases: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
 
 `runs/signoff.csv` holds the top's figures of e19 and the partition's of p24 r3. `make release` has not been run on e19. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at d841fe6 in 15 min 44 s.
@@ -44,7 +44,7 @@ Figures of the current build from the sign-off runs and own scripts named under 
 | Top port skew | at most 50 ps | 19.4 ps on the `clk` ports, 27.6 ps at worst (`scan_clk`, shift, FF) | 36.8 ps |
 | Top signal slew at SS | at most 320 ps | 291.9 ps | 306.8 ps |
 | Top DRC, LVS, router markers | none | none | none |
-| Top sign-off | SIGNOFF PASS | FAIL on `levels` alone, 28 checks passed | PASS, 28 checks |
+| Top sign-off | SIGNOFF PASS | 28 checks passed, `levels` failed on a stale partition verdict and passed alone later | PASS, 28 checks |
 | Clock insertion delay | at most 600 ps | 563.5 ps (`make check-clock`) | 574.5 ps |
 | Clock skew | at most 100 ps | 83.0 ps | 93.3 ps |
 | Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (top share 1.6%) | top 1.22% VDD, 1.54% VDD_JN, 1.13% VSS at 284.96 mW; 1.77% to 2.21% at a partition (`make check-ir-sum`) | top 1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.8 mW; 1.77% to 2.21% |
@@ -79,7 +79,7 @@ Closed: the specification and interface (`doc/`), the design review table with i
 The repeater stage `make engine-slew-split` (`flow/engine/slew_split.tcl`, `runs/slew_split.rst`) is not needed by e19. It stays in the tree outside the signed chain and CI, and it ran at 6466fc6 on e17.
 
 Open:
-- The top e19 is not signed off: its run failed `levels` alone, since the partition's verdict predates the spine change of 80da97b. The hand-off views and IR maps have not been written from e19.
+- The top e19 is not signed off: no single run has given SIGNOFF PASS, since its full runs failed `levels` on a stale partition verdict (see Status). A full top run (about 60 min) in this build should close it. The hand-off record and IR maps committed are of e18.
 - The sign-off runs were made in an existing build folder, not in one `make signoff` of a clean checkout (about 5 h).
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
