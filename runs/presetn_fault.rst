@@ -46,7 +46,21 @@ Sign-off
     SIGNOFF FAIL join_engine (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
     check-ir-sum: passed, at most 2.4%
 
-Both levels share one file list, so the partition's verdict goes stale with any spine file, although the partition itself is unchanged. 
+Both levels share one file list, so the partition's verdict goes stale with any spine file, although the partition itself is unchanged.
+
+``make -j 2 -k partition-signoff engine-signoff`` then ran both levels again on the same databases, from 02:41 to 03:42 UTC. The partition gave SIGNOFF PASS with 28 checks, but the top failed ``levels`` in the same way, because the check read the partition's release folder, written by ``make release`` on the previous tree, and not the new run::
+
+    SIGNOFF PASS join_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail join_partition: build/signoff/join_partition.release/report.json says PASS, but changed since: rtl/spine/engine_control.sv
+    SIGNOFF FAIL join_engine (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+With that stale folder moved out of the build, ``signoff run --only lock,levels`` on the same databases passed::
+
+    PASS  levels       1 of 1 items passed, 9 s
+    SIGNOFF PARTIAL join_engine (not signed off): 2 passed
+
+So every check of the top has passed on e19, but no single run has given SIGNOFF PASS, and the top is not signed off. A full top run in this build, now without the stale folder, is the next step. ``make release`` was not run on e19.
+
 =========================  ====================  ===========================
 Figure                     e18                   e19
 =========================  ====================  ===========================
