@@ -1,6 +1,37 @@
 Hand-off views
 ==============
 
+Current build (e19)
+-------------------
+
+``make -j 2 -k handoff ir-maps`` ran after the sign-off runs of e19 (``presetn_fault.rst``), in the same build, on the partition p24 r3 (``build/join_partition/eco_3``) and the top e19 with p24 r3 inside (``build/join_engine/swap``), from 03:43 to 03:48 UTC. The manifest names commit 36265cf with a clean tree. It gives the partition SIGNOFF PASS and the top SIGNOFF FAIL, each on the database that its run judged, since the top's full run failed ``levels`` on a stale partition verdict. The partition's views are those of e18's hand-off, byte for byte in size. The top's GDS is 144,498,582 B, its LEF 167,903 B, its slow Liberty 729,876 B, its netlist 11,705,408 B with 26,675,681 B with supplies, and its SPEF 90,348,518 B.
+
+``make handoff-liberty-check`` passed, with all 870 stream port bits within 5 ps::
+
+    Port           Figure           Bits  Routed, ps  Liberty, ps  Largest difference, ps  At
+    m_axis_tdata   clock to output  256   705.65      705.30       -1.39                   m_axis_tdata[8]
+    m_axis_tkeep   clock to output  32    673.90      673.35       -0.55                   m_axis_tkeep[16]
+    m_axis_tlast   clock to output  1     656.60      655.44       -1.16                   m_axis_tlast
+    m_axis_tvalid  clock to output  1     780.03      779.66       -0.37                   m_axis_tvalid
+    s_axis_tready  clock to output  1     755.73      752.60       -3.13                   s_axis_tready
+    m_axis_tready  setup            1     -94.34      -94.34       +0.00                   m_axis_tready
+    s_axis_tdata   setup            512   -82.52      -82.52       -0.01                   s_axis_tdata[445]
+    s_axis_tkeep   setup            64    -100.55     -100.55      +0.00                   s_axis_tkeep[63]
+    s_axis_tlast   setup            1     -182.02     -182.02      +0.00                   s_axis_tlast
+    s_axis_tvalid  setup            1     -80.92      -80.92       +0.00                   s_axis_tvalid
+
+``make ir-maps`` drew the drop from e19's sign-off run and the partition's run at the workload's power (284.96 mW at the top, 31.8 mW in a partition):
+
+=============================================  ===========  ======================================
+Picture                                        Worst drop   At
+=============================================  ===========  ======================================
+``ir_join_engine_VDD.svg``                     8.53 mV      a clock leaf buffer at (81.5, 170.9) um
+``ir_join_engine_VDD_JN.svg``                  10.75 mV     ``u_partition_6`` at (401.5, 260.7) um
+``ir_join_engine_VSS.svg``                     7.94 mV      ``u_partition_3`` at (559.7, 78.4) um
+``ir_join_partition_VDD.svg``                  4.74 mV      (65.3, 87.8) um in the partition
+``ir_join_partition_VSS.svg``                  2.63 mV      (111.1, 84.2) um in the partition
+=============================================  ===========  ======================================
+
 Mended build (e18)
 ------------------
 

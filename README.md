@@ -2,7 +2,7 @@
 
 Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 at 1.0 GHz. It takes four 128-bit tuples a cycle on a 512-bit AXI4-Stream, hashes each key with CRC-32C, and sends each tuple to one of eight join partitions, which build a hash table from build tuples and walk its chains for probe tuples. Matches leave as 128-bit records, two a beat, on a 256-bit AXI4-Stream. The eight partitions (`join_partition`, hardened once, six SRAM macros each) sit on the switched rail VDD_JN, and the spine of the top (`join_engine`) stays on VDD, with isolation clamps on every partition output.
 
-![join_engine routed (e18, the mended spine, p24 r3 inside): partitions, macros, spine cells by unit and the clock trunk](runs/join_engine_routed_e18.png)
+![join_engine routed (e19, the current spine, p24 r3 inside): partitions, macros, spine cells by unit and the clock trunk](runs/join_engine_routed_e19.png)
 
 ## Status
 
@@ -66,7 +66,7 @@ The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, th
 
 ## Hand-off
 
-`make handoff` writes the 27 views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of each mode, UPF) with a generated manifest into `build/handoff/` from the final databases, and `make ir-maps` draws the static drop of each supply net from the sign-off runs into `build/ir_maps/`. The committed hand-off record (`runs/handoff.rst`) and IR maps (`runs/ir_*.svg`) are of e18 and p24 r3, and have not yet been written from e19. `doc/integration.rst` is the integration note for the chip team.
+`make handoff` writes the 27 views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of each mode, UPF) with a generated manifest into `build/handoff/` from the final databases, and `make ir-maps` draws the static drop of each supply net from the sign-off runs into `build/ir_maps/`. Both ran on e19 and p24 r3. The manifest gives the partition SIGNOFF PASS and the top SIGNOFF FAIL, each on the database that its run judged, since the top's full run failed `levels` alone (see Status). The top's slow Liberty agreed with the routed top within 3.13 ps at all 870 stream port bits (`runs/handoff.rst`). The IR maps of both levels are committed as `runs/ir_*.svg`, at the workload's power. `doc/integration.rst` is the integration note for the chip team.
 
 ## RTL freeze
 
@@ -79,7 +79,7 @@ Closed: the specification and interface (`doc/`), the design review table with i
 The repeater stage `make engine-slew-split` (`flow/engine/slew_split.tcl`, `runs/slew_split.rst`) is not needed by e19. It stays in the tree outside the signed chain and CI, and it ran at 6466fc6 on e17.
 
 Open:
-- The top e19 is not signed off: no single run has given SIGNOFF PASS, since its full runs failed `levels` on a stale partition verdict (see Status). A full top run (about 60 min) in this build should close it. The hand-off record and IR maps committed are of e18.
+- The top e19 is not signed off: no single run has given SIGNOFF PASS, since its full runs failed `levels` on a stale partition verdict (see Status). A full top run (about 60 min) in this build should close it.
 - The sign-off runs were made in an existing build folder, not in one `make signoff` of a clean checkout (about 5 h).
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
