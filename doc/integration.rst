@@ -6,7 +6,7 @@ Integration notes
 Which build to take
 -------------------
 
-The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). The project's own checks passed on both levels. Every figure below is from that build unless it names another.
+The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). The partition has SIGNOFF PASS. The top has passed every check of the sign-off command, though not in one run, so it is not yet signed off. The project's own checks passed on both levels. Every figure below is from that build unless it names another.
 
 Release 1.0 (the top e16 r1b, commit eede22c, ``runs/make_signoff.rst``) has the spine before the mend, and its figures stay in its records.
 
@@ -252,17 +252,17 @@ Skew (limit 100 ps)                   83.0 ps                               93.3
 Record                                ``runs/presetn_fault.rst``            ``runs/make_signoff.rst``
 ====================================  ====================================  ====================================
 
-``make clock-report`` gives the same figures for the other clocks and corners, on the databases of e18 and p24 r3. The specification limits only ``clk``, so these are for the chip's own balancing and are not judged:
+``make clock-report`` gives the same figures for the other clocks and corners, on the databases of e19 and p24 r3. The specification limits only ``clk``, so these are for the chip's own balancing and are not judged:
 
 ==============  =======  ======  ======  ==============  ==============  =========
 Clock           Mode     Corner  Sinks   Latency (ps)    Insertion (ps)  Skew (ps)
 ==============  =======  ======  ======  ==============  ==============  =========
-``clk``         func     SS      57,471  441.6 to 526.2  563.4           84.6
-``clk``         func     FF      57,471  310.1 to 378.0  403.6           67.9
-``pclk``        func     SS      170     599.8 to 617.9  659.6           18.1
-``pclk``        func     FF      170     376.1 to 394.5  420.0           18.4
-``scan_clk``    shift    SS      57,641  462.0 to 546.7  585.9           84.6
-``scan_clk``    shift    FF      57,641  321.8 to 389.7  416.3           67.9
+``clk``         func     SS      57,471  443.1 to 526.1  563.5           83.0
+``clk``         func     FF      57,471  311.4 to 378.1  405.2           66.8
+``pclk``        func     SS      170     600.3 to 612.2  653.4           11.9
+``pclk``        func     FF      170     377.5 to 389.1  414.2           11.6
+``scan_clk``    shift    SS      57,641  463.5 to 546.5  586.1           83.0
+``scan_clk``    shift    FF      57,641  323.1 to 389.8  417.9           66.8
 ==============  =======  ======  ======  ==============  ==============  =========
 
 ``pclk`` enters in the APB band and is buffered down the west edge to its test mux at the southwest corner before it reaches its 170 flops, so its path is longer than that of ``clk``. In shift, ``scan_clk`` reaches every ``clk`` and ``pclk`` flop through the two test muxes, so it has 170 more sinks than ``clk``.

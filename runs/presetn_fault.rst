@@ -80,3 +80,5 @@ Wire length                815,405 um            803,936 um
 =========================  ====================  ===========================
 
 The own scripts passed on e19: utilisation, SLVT share, clock insertion and skew, flat timing in every mode (setup +2.3 ps on the partition's walker path and +7.0 ps at the top, from ``m_axis_tready`` to the egress skid gate's enable; hold +5.3 ps at FF), scan shift through the 16 top chains (231,220 bits) and the 2 partition chains (22,372 bits), the four-state reset (1,419 cycles, 0 errors) and the power-off acceptance (0 of 13,089 spine flops unknown over 906 cycles, 3 batches matched after power-up). Chains 3, 5 and 9 now end inverted. The IR sum gave 1.77% to 2.21% at a partition.
+
+``make clock-report`` on the same databases gives ``clk`` 405.2 ps of insertion and 66.8 ps of skew at FF, ``pclk`` 653.4 ps at SS and 414.2 ps at FF, and ``scan_clk`` in shift 586.1 ps at SS and 417.9 ps at FF. The hand-off views, the Liberty read-back and the IR maps of e19 are in ``handoff.rst``.
