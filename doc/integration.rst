@@ -430,7 +430,7 @@ What is open
      - Standing
      - Record
    * - Sign-off of the mended build
-     - SIGNOFF PASS at both levels; the top's stages up to its base route were kept from an earlier build of the same flow; ``make release`` passed at both levels
+     - the partition p24 r3 has SIGNOFF PASS; the top e19 has passed every check of the sign-off command, though not in one run, so it is not yet signed off; ``make release`` has not been run on e19
      - ``runs/presetn_fault.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)
