@@ -6,7 +6,7 @@ Integration notes
 Which build to take
 -------------------
 
-The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). The partition has SIGNOFF PASS. The top has passed every check of the sign-off command, though not in one run, so it is not yet signed off. The project's own checks passed on both levels. Every figure below is from that build unless it names another.
+The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). Both levels have SIGNOFF PASS, and the release bars of ``make release`` passed at both. The project's own checks passed on both levels. These runs were made in an existing build folder, and one ``make signoff`` from a clean checkout of this tree has not been run. Every figure below is from that build unless it names another.
 
 Release 1.0 (the top e16 r1b, commit eede22c, ``runs/make_signoff.rst``) has the spine before the mend, and its figures stay in its records.
 
@@ -430,7 +430,7 @@ What is open
      - Standing
      - Record
    * - Sign-off of the mended build
-     - the partition p24 r3 has SIGNOFF PASS; the top e19 has passed every check of the sign-off command, though not in one run, so it is not yet signed off; ``make release`` has not been run on e19
+     - SIGNOFF PASS at both levels, and ``make release`` passed at both levels, in an existing build folder; one ``make signoff`` from a clean checkout has not been run
      - ``runs/presetn_fault.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)

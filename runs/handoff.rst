@@ -4,7 +4,9 @@ Hand-off views
 Current build (e19)
 -------------------
 
-``make -j 2 -k handoff ir-maps`` ran after the sign-off runs of e19 (``presetn_fault.rst``), in the same build, on the partition p24 r3 (``build/join_partition/eco_3``) and the top e19 with p24 r3 inside (``build/join_engine/swap``), from 03:43 to 03:48 UTC. The manifest names commit 36265cf with a clean tree. It gives the partition SIGNOFF PASS and the top SIGNOFF FAIL, each on the database that its run judged, since the top's full run failed ``levels`` on a stale partition verdict. The partition's views are those of e18's hand-off, byte for byte in size. The top's GDS is 144,498,582 B, its LEF 167,903 B, its slow Liberty 729,876 B, its netlist 11,705,408 B with 26,675,681 B with supplies, and its SPEF 90,348,518 B.
+``make -j 2 -k handoff ir-maps`` ran after the sign-off runs of e19 (``presetn_fault.rst``), in the same build, on the partition p24 r3 (``build/join_partition/eco_3``) and the top e19 with p24 r3 inside (``build/join_engine/swap``), from 03:43 to 03:48 UTC. The partition's views are those of e18's hand-off, byte for byte in size. The top's GDS is 144,498,582 B, its LEF 167,903 B, its slow Liberty 729,876 B, its netlist 11,705,408 B with 26,675,681 B with supplies, and its SPEF 90,348,518 B.
+
+That manifest gave the top SIGNOFF FAIL, since the top's full runs until then had failed ``levels`` on a stale partition verdict. After the top's passing run, ``make -j 2 -k handoff ir-maps`` ran again from 05:24 to 05:27 UTC. It found every view up to date and wrote only the manifest, which names commit 78a8031 with a clean tree and gives both levels SIGNOFF PASS, each on the database that its run judged. The five IR pictures it drew equal the committed ones byte for byte.
 
 ``make handoff-liberty-check`` passed, with all 870 stream port bits within 5 ps::
 

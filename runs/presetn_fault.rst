@@ -59,7 +59,21 @@ With that stale folder moved out of the build, ``signoff run --only lock,levels`
     PASS  levels       1 of 1 items passed, 9 s
     SIGNOFF PARTIAL join_engine (not signed off): 2 passed
 
-So every check of the top has passed on e19, but no single run has given SIGNOFF PASS, and the top is not signed off. A full top run in this build, now without the stale folder, is the next step. ``make release`` was not run on e19.
+``make -j 2 -k engine-signoff own-signoff-checks`` then ran once more on the same databases, at commit 78a8031 with a clean tree, from 04:27 to 05:23 UTC. The partition's recorded run of 03:08 stood, and no release folder of either level was in the build. The top passed every check, the IR sum passed and every own script passed::
+
+    PASS  slack        63 of 63 items passed, 427 s
+    PASS  mutants      2 of 2 items passed, 2060 s
+    PASS  drc          3 of 3 items passed, 3308 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS join_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-ir-sum: passed, at most 2.4%
+
+Its 18 recorded figures equal those already in ``signoff.csv``, so the file did not change. ``make -j 2 -k release`` followed from 05:23 to 06:29 UTC and applied the release bars at both levels, each in a folder of its own::
+
+    SIGNOFF PASS join_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS join_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So both levels of e19 and p24 r3 are signed off, by runs in this build folder. One ``make signoff`` from a clean checkout of this tree has not been run.
 
 =========================  ====================  ===========================
 Figure                     e18                   e19

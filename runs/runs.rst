@@ -648,7 +648,7 @@ One row a run that decided something. Slack is the worst setup slack at the slow
      - ``route_slew.rst``
    * - e19
      - ``join_engine`` with the presetn mend, a new run of the flow from synthesis with p24 r3 inside, closure round (19 long nets buffered) and swap (no driver changed)
-     - sign-off, SIGNOFF FAIL on ``levels`` alone (28 passed) in two runs, on a stale partition verdict; ``levels`` passed in a run of its own
+     - sign-off, SIGNOFF PASS, 29 checks, in the third full run (the first two failed ``levels`` alone on a stale partition verdict); release bars PASS at both levels
      - +7.0 (flat +2.3 inside a partition)
      - 0
      - +5.3

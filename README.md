@@ -6,17 +6,18 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ## Status
 
-**Status: the partition has SIGNOFF PASS on this tree. The top with the current spine (e19) has passed every check of the sign-off command, but not in one run, so it is not yet signed off.** Its full run passed 28 checks and failed `levels` alone, because that check read a partition verdict from before the last spine change (both levels share one file list). Once that stale folder was moved out of the build, a run of `lock` and `levels` alone on the same databases passed. The project's own scripts pass on e19. The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
+**Status: both levels have SIGNOFF PASS on this tree, the partition p24 r3 and the top e19, and the project's own scripts pass on both. `make release` passed at both levels.** These runs were made in an existing build folder. The whole `make signoff` from a clean checkout, which the requirements make the final word, has not yet been run on this tree (see Open).
 
 Seven defects of the spine were mended after release 1.0, each with a bench test that fails on the old spine and passes on the mended one. Six are in `runs/spine_mend.rst` (0317ace to 29f0bea): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. The seventh is a power request raised by `presetn` alone after a fault while on (80da97b, `runs/presetn_fault.rst`). The partition is unchanged.
 
 The top with all seven mends, e19, is a new run of the flow from synthesis at d841fe6, with p24 r3 in every instance (`make engine-eco`, then `make -j 2 -k engine-signoff own-signoff-checks`, `runs/presetn_fault.rst`):
 
-- `join_engine` (e19): two full runs, the second after the partition's, each passed 28 checks and failed `levels`; `make check-ir-sum` passed. `signoff run --only lock,levels` then passed (SIGNOFF PARTIAL).
+- `join_engine` (e19): SIGNOFF PASS, 29 checks passed, and `make check-ir-sum` passed, at commit 78a8031. Two earlier full runs failed `levels` alone, because it read a partition verdict from before the last spine change.
 - `join_partition` (p24 r3, the partition RTL and flow of this tree): SIGNOFF PASS, 28 checks passed (`make -j 2 -k partition-signoff engine-signoff`).
+- `make release`: SIGNOFF PASS at both levels with the release bars, 29 checks at the partition and 30 at the top.
 - Own scripts on the final databases: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
 
-`runs/signoff.csv` holds the top's figures of e19 and the partition's of p24 r3. `make release` has not been run on e19. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at d841fe6 in 15 min 44 s.
+`runs/signoff.csv` holds the top's figures of e19 and the partition's of p24 r3. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at d841fe6 in 15 min 44 s.
 
 ## Release 1.0
 
@@ -44,7 +45,7 @@ Figures of the current build from the sign-off runs and own scripts named under 
 | Top port skew | at most 50 ps | 19.4 ps on the `clk` ports, 27.6 ps at worst (`scan_clk`, shift, FF) | 36.8 ps |
 | Top signal slew at SS | at most 320 ps | 291.9 ps | 306.8 ps |
 | Top DRC, LVS, router markers | none | none | none |
-| Top sign-off | SIGNOFF PASS | 28 checks passed, `levels` failed on a stale partition verdict and passed alone later | PASS, 28 checks |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 28 checks |
 | Clock insertion delay | at most 600 ps | 563.5 ps (`make check-clock`) | 574.5 ps |
 | Clock skew | at most 100 ps | 83.0 ps | 93.3 ps |
 | Static IR drop, VDD and VDD_JN | 3% at 1.25 x workload (top share 1.6%) | top 1.22% VDD, 1.54% VDD_JN, 1.13% VSS at 284.96 mW; 1.77% to 2.21% at a partition (`make check-ir-sum`) | top 1.20% VDD, 1.54% VDD_JN, 1.13% VSS at 284.8 mW; 1.77% to 2.21% |
@@ -66,7 +67,7 @@ The cell counts are above the plan's estimates with `PROBE_QUEUE_DEPTH` at 8, th
 
 ## Hand-off
 
-`make handoff` writes the 27 views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of each mode, UPF) with a generated manifest into `build/handoff/` from the final databases, and `make ir-maps` draws the static drop of each supply net from the sign-off runs into `build/ir_maps/`. Both ran on e19 and p24 r3. The manifest gives the partition SIGNOFF PASS and the top SIGNOFF FAIL, each on the database that its run judged, since the top's full run failed `levels` alone (see Status). The top's slow Liberty agreed with the routed top within 3.13 ps at all 870 stream port bits (`runs/handoff.rst`). The IR maps of both levels are committed as `runs/ir_*.svg`, at the workload's power. `doc/integration.rst` is the integration note for the chip team.
+`make handoff` writes the 27 views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of each mode, UPF) with a generated manifest into `build/handoff/` from the final databases, and `make ir-maps` draws the static drop of each supply net from the sign-off runs into `build/ir_maps/`. Both ran on e19 and p24 r3. The manifest gives both levels SIGNOFF PASS, each on the database that its run judged. The top's slow Liberty agreed with the routed top within 3.13 ps at all 870 stream port bits (`runs/handoff.rst`). The IR maps of both levels are committed as `runs/ir_*.svg`, at the workload's power. `doc/integration.rst` is the integration note for the chip team.
 
 ## RTL freeze
 
@@ -79,8 +80,7 @@ Closed: the specification and interface (`doc/`), the design review table with i
 The repeater stage `make engine-slew-split` (`flow/engine/slew_split.tcl`, `runs/slew_split.rst`) is not needed by e19. It stays in the tree outside the signed chain and CI, and it ran at 6466fc6 on e17.
 
 Open:
-- The top e19 is not signed off: no single run has given SIGNOFF PASS, since its full runs failed `levels` on a stale partition verdict (see Status). A full top run (about 60 min) in this build should close it.
-- The sign-off runs were made in an existing build folder, not in one `make signoff` of a clean checkout (about 5 h).
+- The sign-off and release runs of e19 and p24 r3 were made in an existing build folder, not in one `make signoff` of a clean checkout. From a clean checkout both levels take about 6 h 40 min to a verdict (1 h 17 min for the partition, 4 h 21 min for the top's flow, 1 h for its sign-off).
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +2.1 ps inside the partition (walker `read_address[0]` to `compare_key[24]`, +2.3 ps in flat timing) and hold +5.3 ps at the top (FF). The closure round does not repair setup again after it moves the far registers.
