@@ -17,7 +17,7 @@ The top with all seven mends, e19, is a new run of the flow from synthesis at d8
 - `make release`: SIGNOFF PASS at both levels with the release bars, 29 checks at the partition and 30 at the top.
 - Own scripts on the final databases: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
 
-`runs/signoff.csv` holds the top's figures of e19 and the partition's of p24 r3. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at d841fe6 in 15 min 44 s.
+`runs/signoff.csv` holds the top's figures of e19 and the partition's of p24 r3. CI (`make -j 4 ci`) passed in a clean clone with an empty HOME at 6888b47 in 13 min 25 s.
 
 ## Release 1.0
 
