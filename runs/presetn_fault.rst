@@ -59,7 +59,7 @@ With that stale folder moved out of the build, ``signoff run --only lock,levels`
     PASS  levels       1 of 1 items passed, 9 s
     SIGNOFF PARTIAL join_engine (not signed off): 2 passed
 
-``make -j 2 -k engine-signoff own-signoff-checks`` then ran once more on the same databases, at commit 78a8031 with a clean tree, from 04:27 to 05:23 UTC. The partition's recorded run of 03:08 stood, and no release folder of either level was in the build. The top passed every check, the IR sum passed and every own script passed::
+``make -j 2 -k engine-signoff own-signoff-checks`` then ran once more on the same databases, from 04:27 to 05:23 UTC. It started at commit 1862b6e with a clean tree, and 78a8031, a change to the integration notes alone, was committed during the run. The partition's recorded run of 03:08 stood, and no release folder of either level was in the build. The top passed every check, the IR sum passed and every own script passed::
 
     PASS  slack        63 of 63 items passed, 427 s
     PASS  mutants      2 of 2 items passed, 2060 s

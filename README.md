@@ -12,7 +12,7 @@ Seven defects of the spine were mended after release 1.0, each with a bench test
 
 The top with all seven mends, e19, is a new run of the flow from synthesis at d841fe6, with p24 r3 in every instance (`make engine-eco`, then `make -j 2 -k engine-signoff own-signoff-checks`, `runs/presetn_fault.rst`):
 
-- `join_engine` (e19): SIGNOFF PASS, 29 checks passed, and `make check-ir-sum` passed, at commit 78a8031. Two earlier full runs failed `levels` alone, because it read a partition verdict from before the last spine change.
+- `join_engine` (e19): SIGNOFF PASS, 29 checks passed, and `make check-ir-sum` passed, started at commit 1862b6e (78a8031, a change to the integration notes alone, was committed during the run). Two earlier full runs failed `levels` alone, because it read a partition verdict from before the last spine change.
 - `join_partition` (p24 r3, the partition RTL and flow of this tree): SIGNOFF PASS, 28 checks passed (`make -j 2 -k partition-signoff engine-signoff`).
 - `make release`: SIGNOFF PASS at both levels with the release bars, 29 checks at the partition and 30 at the top.
 - Own scripts on the final databases: utilisation, SLVT share, clock insertion and skew, flat timing in every mode and corner, scan shift through every chain at both levels, four-state reset and power-off acceptance all passed.
