@@ -210,10 +210,10 @@ workload       build throughput (``FIGURE tuples_per_cycle``), then probes with 
 directed       directory bypass cases (R1), four lanes aimed at one partition (R7), interleaved builds and probes (R9), tags, store write-register forwards
 overflow       store overflow, overflow bits, clear, partitions filled to the limit
 stalls         random input gaps and output stalls swept over chain walks, back-to-back batch markers (two seeds)
-power          power-down with drain, power-up with a lagging regulator, ``ENGINE_ON`` toggled, ``rst_n`` pulsed while on (R4)
+power          a power cycle before any beat after the first reset (no cut, no close beat), power-down with drain, power-up with a lagging regulator, ``ENGINE_ON`` toggled, ``rst_n`` pulsed while on (R4)
 fault          ``pwr_good`` lost in mid-batch, during power-up, a clear and a BIST, the close beat and discard of the cut batch (R8, S2, S4), at twelve points around a four-beat batch, during a power-down's drain (``FAULT`` held until ``ENGINE_ON`` 0 or ``presetn``), and ``presetn`` alone after a fault while on, at four ``pclk`` phases, with ``pwr_req`` held low
 commands       clear with results stalled and probes queued, BIST, a command while pending or off (S3), a clear or power cycle during the discard of a cut batch
-resets         each reset alone in mid-traffic and at its minimum length, alone and together, and in each cycle of a command crossing (R6, S1), no beat on either stream at a ``clk`` edge with ``rst_n`` low, ``COMMAND_PENDING`` across ``rst_n``
+resets         each reset alone in mid-traffic and at its minimum length, alone and together, ``rst_n`` with a batch open and then a power cycle before any beat (no cut, no close beat), and in each cycle of a command crossing (R6, S1), no beat on either stream at a ``clk`` edge with ``rst_n`` low, ``COMMAND_PENDING`` across ``rst_n``
 registers      register access, error responses, reset values and counters, no access completed during ``presetn``, the age of ``STATUS`` and counter reads after it
 bist_fault     BIST with a stuck read bit in every directory macro, then in every store macro, then with none, and the result kept through a clear
 walks          long chains in every partition probed densely while builds continue, behind output stalls, and walks over one store macro while builds write it, with the next probe or a marker close behind

@@ -1881,7 +1881,14 @@ module join_engine_tb;
   task automatic run_power();
     realtime start;
     power_up("power");
+
+    // No batch is open after the first reset, so a power cycle before any beat cuts nothing: CUT stays 0, the
+    // next power-up sends no close beat and the next batch is joined whole
+    power_down("power cycle with no beat since the reset");
+    expect_status(CUT | FAULT, 0, "power cycle with no beat since the reset");
+    power_up("power cycle with no beat since the reset");
     run_case("small");
+    expect_status(CUT | FAULT | ON, ON, "small after a power cycle with no beat since the reset");
 
     // power-down waits until the held results have left
     clear_table("power-down drain");
@@ -2702,6 +2709,28 @@ module join_engine_tb;
     settle_copies();
     expect_status(CUT | FAULT | OVERFLOW | ON, ON, "after rst_n in mid-traffic");
     check_counters("counters after rst_n");
+
+    // rst_n with a batch open ends that batch: the source restarts at a batch boundary, so a power cycle before
+    // the next beat cuts nothing, CUT stays 0, the next power-up sends no close beat and the next batch is joined
+    // whole
+    load_input("mixed");
+    expect_case("mixed");
+    stop = index_of_beat_in_open_batch(in_count / 2);
+    source_start(stop, 20);
+    wait_source(20_000, "mixed before rst_n with a batch open");
+    if (!input_batch_open) begin
+      fail("rst_n with a batch open: the source stopped at a batch boundary");
+    end
+    @(negedge clk);
+    pulse_rst_n(6);
+    settle_copies();
+    wait_status(ON, ON, 20_000, "power-up after rst_n with a batch open");
+    power_down("power cycle with no beat since rst_n");
+    expect_status(CUT | FAULT, 0, "power cycle with no beat since rst_n");
+    power_up("power cycle with no beat since rst_n");
+    run_case("small");
+    expect_status(CUT | FAULT | ON, ON, "small after a power cycle with no beat since rst_n");
+    check_counters("after a power cycle with no beat since rst_n");
 
     // presetn alone in mid-traffic, with the batch open: the engine drains, powers down and cuts the batch
     clear_table("presetn in mid-traffic");
