@@ -192,7 +192,7 @@ partition-eco: $(PARTITION_FINAL)/6_final.gds
 # Views of the routed partition for the top, each corner in a session of its own
 PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views
 
-$(PARTITION_VIEWS_DIR)/join_partition.lef $(PARTITION_VIEWS_DIR)/clock_latency_ps: $(PARTITION_FINAL)/6_final.gds flow/partition/views.tcl $(PARTITION_SDC)
+$(PARTITION_VIEWS_DIR)/join_partition.lef $(PARTITION_VIEWS_DIR)/clock_latency_ps $(PARTITION_VIEWS_DIR)/join_partition.gds: $(PARTITION_FINAL)/6_final.gds flow/partition/views.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_ODB=$(PARTITION_FINAL)/6_final.odb VIEW_SPEF=$(PARTITION_FINAL)/6_final.spef \
