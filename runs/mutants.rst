@@ -81,3 +81,38 @@ Both levels were then signed off again in full at 7953f92 (the bench runs, the t
     SIGNOFF PASS join_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 ``record`` passed with 19 and 20 figures, ``levels`` passed at the top, and setup (+0.8 ps), hold (+1.4 ps) and power (284.85 mW) are the release's. ``lock`` was not applicable because the clone had no locked copy beside it.
+
+Batch-open flag after reset (18af146)
+-------------------------------------
+
+``ingress_buffer.sv`` line 85 with ``batch_open`` reset to 1 instead of 0 passed every bench run. The flag follows each accepted beat (``!s_axis_tlast``), and every run accepted a beat before its first power-down after a reset, so the reset value never reached the sequencer's cut decision. The interface says that a batch is open only from its first accepted beat, and that ``rst_n`` clears ``CUT`` so that the source restarts at a batch boundary (``doc/interface.rst``). With the flag at 1, a power-down before any beat sets ``CUT``, and the next power-up sends a close beat and discards the next batch.
+
+Two checks now cover it, with the RTL unchanged:
+
+- ``power`` starts with a power cycle before any beat after the first reset.
+- ``resets`` pulses ``rst_n`` with a batch of ``mixed`` open, waits for the engine to come back on, and power-cycles it before any beat.
+
+Each then expects ``CUT`` and ``FAULT`` at 0 after the power-down, joins ``small`` checked exactly, and reads ``STATUS`` again. ``resets`` also reads the counters. A scratch Verilator build of the bench with the changed line (the sign-off command's build line, with the edited file in place of the RTL's) fails both runs::
+
+    ERROR at 1573.3 ns: power cycle with no beat since the reset: STATUS is 00000008, expected 00000000 under mask 0000000c
+    ERROR at 3136.5 ns: unexpected m_axis_tlast, after the 0 expected
+    ERROR at 3289.5 ns: m_axis_tlast of batch 1 came with 28 of its records missing
+    ERROR at 103262.0 ns: small: 1 of 3 output batches and 16 records still missing after 100000 ns
+    BENCH FAIL: 8 errors in run power
+
+    ERROR at 5863.3 ns: power cycle with no beat since rst_n: STATUS is 00000008, expected 00000000 under mask 0000000c
+    ERROR at 107953.3 ns: after a power cycle with no beat since rst_n: TUPLE_COUNT is 56, expected 104
+    BENCH FAIL: 10 errors in run resets
+
+(The lines above are taken from the runs' full lists of errors, which also name record mismatches in batch 1.) On the unchanged RTL all twelve runs pass. Together they take 8.3 s of Verilator time (``rtl_simulation_s``), ``power`` 0.35 s and ``resets`` 2.10 s. ``make partition-function engine-function`` on the tree of 18af146 passed at both levels:
+
+=====================  ============================
+Figure                 18af146
+=====================  ============================
+Partition mutants      90% all, 85% control
+Top mutants            100% all, 90% control
+Partition coverage     100% lines, 100% branches
+Top coverage           100% lines, 100% branches
+=====================  ============================
+
+The RTL did not change, so the draw is the one above, and its eight survivors are the same.
