@@ -6,7 +6,7 @@ Integration notes
 Which build to take
 -------------------
 
-The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). Both levels had SIGNOFF PASS with the bench as it stood before 18af146, and the release bars of ``make release`` passed at both. The project's own checks passed on both levels. These runs were made in an existing build folder. At 18af146 the bench gained two checks (a power cycle before any beat after a reset), which pass on the RTL at both levels with mutants and coverage. With the new bench the partition has SIGNOFF PASS from one ``make signoff`` in a clean clone of 7463a20 (``runs/make_signoff_7463a20.rst``); the top's sign-off has not been run with it. Every figure below is from that build unless it names another.
+The hand-off is the current build: the partition p24 r3 and the top e19 with p24 r3 in every instance. e19 carries the spine mends made after release 1.0 and was laid out by the flow at commit d841fe6 (``runs/spine_mend.rst``, ``runs/presetn_fault.rst``). Both levels had SIGNOFF PASS with the bench as it stood before 18af146, and the release bars of ``make release`` passed at both. The project's own checks passed on both levels. These runs were made in an existing build folder. At 18af146 the bench gained two checks (a power cycle before any beat after a reset), which pass on the RTL at both levels with mutants and coverage. With the new bench both levels have SIGNOFF PASS from one ``make signoff`` in a clean clone of 7463a20, with the same figures (``runs/make_signoff_7463a20.rst``); ``make release`` has not been run with it. Every figure below is from that build unless it names another.
 
 Release 1.0 (the top e16 r1b, commit eede22c, ``runs/make_signoff.rst``) has the spine before the mend, and its figures stay in its records.
 
@@ -430,7 +430,7 @@ What is open
      - Standing
      - Record
    * - Sign-off of the mended build
-     - SIGNOFF PASS at both levels, and ``make release`` passed at both levels, in an existing build folder, with the bench before 18af146; with the bench of 18af146 the partition has SIGNOFF PASS from ``make signoff`` in a clean clone of 7463a20, and the top's sign-off has not been run with it
+     - SIGNOFF PASS at both levels, and ``make release`` passed at both levels, in an existing build folder, with the bench before 18af146; with the bench of 18af146 both levels have SIGNOFF PASS from one ``make signoff`` in a clean clone of 7463a20; ``make release`` has not been run with it
      - ``runs/presetn_fault.rst``
    * - Real memory macros
      - the kit's fake models only (see Memory models)

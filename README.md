@@ -6,7 +6,7 @@ Liphook-HJ is the hash-join engine of a server analytics accelerator, in ASAP7 a
 
 ## Status
 
-**Status: the partition p24 r3 and the top e19 had SIGNOFF PASS at both levels with the bench as it stood before 18af146, and the project's own scripts passed on both. `make release` passed at both levels.** These runs were made in an existing build folder. At 18af146 the bench runs `power` and `resets` gained a power cycle before any beat after a reset, which a reset value of 1 on the ingress buffer's `batch_open` fails (`runs/mutants.rst`, Batch-open flag after reset). The RTL and layout did not change. With the new bench, the function checks (`lock`, `design`, `bench`, `mutants`, `coverage`) passed at both levels, and in one `make -j 2 -k signoff` from a clean clone of 7463a20 the partition had SIGNOFF PASS with 27 checks (`gatesim` 24 of 24) and the figures of p24 r3 (`runs/make_signoff_7463a20.rst`). The top's sign-off, whose `gatesim` and `levels` read the bench, has not been run with it (see Open).
+**Status: both levels have SIGNOFF PASS on this tree from one `make -j 2 -k signoff` in a clean clone of 7463a20 (`runs/make_signoff_7463a20.rst`), the partition p24 r3 with 27 checks and the top e19 with 28, and the project's own scripts passed on both.** The RTL and layout are those of e19 and p24 r3, and every recorded figure equals theirs. At 18af146 the bench runs `power` and `resets` gained a power cycle before any beat after a reset, which a reset value of 1 on the ingress buffer's `batch_open` fails (`runs/mutants.rst`, Batch-open flag after reset). `make release` passed at both levels before that, with the earlier bench, and has not been run with the new one.
 
 Seven defects of the spine were mended after release 1.0, each with a bench test that fails on the old spine and passes on the mended one. Six are in `runs/spine_mend.rst` (0317ace to 29f0bea): beats taken after the sequencer leaves the on state that the cut-batch decision did not see, a beat taken at the first clk edge of `rst_n`, APB accesses completed during `presetn`, status copies from before `presetn` delivered after it, `COMMAND_PENDING` set by `rst_n` alone, and `FAULT` lost when `pwr_good` falls during a power-down's drain. The seventh is a power request raised by `presetn` alone after a fault while on (80da97b, `runs/presetn_fault.rst`). The partition is unchanged.
 
@@ -75,12 +75,12 @@ The RTL was frozen at commit e827580. Its spine changed after that in the mends 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels with the spine mends, the self-checking testbench (twelve runs, all passing on the RTL at 18af146, and before it on both netlists of e19 and p24 r3), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the clock tree at both levels within the insertion and skew limits, the layout of e19, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
+Closed: the specification and interface (`doc/`), the design review table with its tests, the reference model and generated cases, the RTL of both levels with the spine mends, the self-checking testbench (twelve runs, all passing on the RTL and on both netlists of e19 and p24 r3), mutants and coverage at both levels (both in CI), the k-induction proofs of the directory update and its bypass and of the walker's held-state conditions, the constraints of every mode, the UPF of both levels (`flow/upf/`), scan insertion at both levels (2 chains a partition, 16 at the top through the partitions), the clock tree at both levels within the insertion and skew limits, the layout of e19, and the project's own scripts (four-state reset simulation, power-off simulation, scan shift simulation, utilisation, SLVT share, clock insertion and skew, flat timing, IR sum), each seen to fail on a bad input.
 
 The repeater stage `make engine-slew-split` (`flow/engine/slew_split.tcl`, `runs/slew_split.rst`) is not needed by e19. It stays in the tree outside the signed chain and CI, and it ran at 6466fc6 on e17.
 
 Open:
-- The sign-off and release runs of e19 and p24 r3 were made in an existing build folder, not in one `make signoff` of a clean checkout, and with the bench before 18af146. With the bench of 18af146 only the partition has been signed off (`runs/make_signoff_7463a20.rst`); the top's sign-off and its gate-level runs have not used it. From a clean checkout both levels take about 6 h 40 min to a verdict (1 h 17 min for the partition, 4 h 21 min for the top's flow, 1 h for its sign-off). Before 7463a20, `make signoff` in an empty build folder stopped the top's branch at once, since no rule named the partition's GDS view, so it needed a second invocation to reach the top's verdict.
+- `make release` has not been run with the bench of 18af146; it passed at both levels with the bench before it. The first start of the clean-clone `make signoff` was stopped to take the bench commit, so the partition's stages up to the clock tree came from that start in the same clone.
 - The memories are the kit's fake macros with typical-only timing, derated by 10%, and estimated power, so every figure that rests on them is an estimate (`doc/integration.rst`, Memory models).
 - No ATPG patterns have been generated, so scan fault coverage is not measured.
 - The thinnest margins are setup +2.1 ps inside the partition (walker `read_address[0]` to `compare_key[24]`, +2.3 ps in flat timing) and hold +5.3 ps at the top (FF). The closure round does not repair setup again after it moves the far registers.
